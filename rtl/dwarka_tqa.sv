@@ -257,7 +257,8 @@ module dwarka_tqa
     .cfg_holdoff   (cfg_holdoff),
     .cfg_deskew    (cfg_deskew),
     .trig_taken    (trig_valid),
-    .log_lost      (log_lost)
+    .log_lost      (log_lost),
+    .test_mode     (test_mode)
   );
 
   // RING OUTPUT REGISTER

@@ -9,7 +9,8 @@ module tqa_cfg_handshake (
   /* verilator lint_off SYNCASYNCNET */
   input  logic rst_core_n,                 // also sampled as data on clk_core
   /* verilator lint_on SYNCASYNCNET */
-  output logic copy
+  output logic copy,
+  input  logic test_mode
 );
 
   logic both_reset_n;
@@ -34,12 +35,14 @@ module tqa_cfg_handshake (
   tqa_reset_sync u_ring_reset (
     .clk        (clk_ring),
     .rst_n      (both_reset_n),
+    .test_mode  (test_mode),
     .rst_sync_n (hs_ring_rst_n)
   );
 
   tqa_reset_sync u_core_reset (
     .clk        (clk_core),
     .rst_n      (both_reset_n),
+    .test_mode  (test_mode),
     .rst_sync_n (hs_core_rst_n)
   );
 

@@ -26,7 +26,9 @@ module tqa_chan_regs
   input  logic                         status_overflow,
   input  logic                         status_lost,
   input  logic [QUAL_COUNT_BITS-1:0]   qual_count,
-  input  logic [LOST_COUNT_BITS-1:0]   lost_count
+  input  logic [LOST_COUNT_BITS-1:0]   lost_count,
+
+  input  logic                         test_mode   // holds the snapshot and handshake resets released
 );
 
   // RING NODE
@@ -72,7 +74,8 @@ module tqa_chan_regs
     .cfg_clear  (cfg_clear),
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
-    .copy       (copy)
+    .copy       (copy),
+    .test_mode  (test_mode)
   );
 
   // ADDRESS DECODE
@@ -159,6 +162,7 @@ module tqa_chan_regs
   tqa_reset_sync u_snapshot_reset (
     .clk        (clk_core),
     .rst_n      (rst_snapshot_n),
+    .test_mode  (test_mode),
     .rst_sync_n (rst_snapshot_sync_n)
   );
 

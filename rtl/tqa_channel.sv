@@ -112,7 +112,8 @@ module tqa_channel
     .status_overflow (status_overflow),
     .status_lost     (status_lost),
     .qual_count      (qual_count),
-    .lost_count      (lost_count)
+    .lost_count      (lost_count),
+    .test_mode       (test_mode)
   );
 
   // SETTING PER WORD

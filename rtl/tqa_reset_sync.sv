@@ -1,7 +1,10 @@
 // Reset synchronizer with asynchronous assertion and release through two flops.
+// test_mode holds the synchronized reset released, so that shifting a 0
+// through the two scanned flops never resets the logic behind them.
 module tqa_reset_sync (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   output logic rst_sync_n
 );
 
@@ -18,6 +21,6 @@ module tqa_reset_sync (
     end
   end
 
-  assign rst_sync_n = sync_stage2_q;
+  assign rst_sync_n = sync_stage2_q | test_mode;
 
 endmodule

@@ -39,6 +39,7 @@ module tqa_reset_tree
     tqa_reset_sync u_sync (
       .clk        (domain_clk[d]),
       .rst_n      (domain_rst_n[d]),
+      .test_mode  (1'b0),             // bypassed after the retiming flops
       .rst_sync_n (released_n)
     );
 

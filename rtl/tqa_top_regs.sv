@@ -21,7 +21,9 @@ module tqa_top_regs
   output logic [CHANNELS-1:0][POS_BITS-1:0]  cfg_deskew,
 
   input  logic                               trig_taken,
-  input  logic                               log_lost
+  input  logic                               log_lost,
+
+  input  logic                         test_mode   // holds the snapshot and handshake resets released
 );
 
   // RING NODE
@@ -64,7 +66,8 @@ module tqa_top_regs
     .cfg_clear  (cfg_clear),
     .clk_core   (clk_core),
     .rst_core_n (rst_core_n),
-    .copy       (copy)
+    .copy       (copy),
+    .test_mode  (test_mode)
   );
 
   // ADDRESS DECODE
@@ -155,6 +158,7 @@ module tqa_top_regs
   tqa_reset_sync u_snapshot_reset (
     .clk        (clk_core),
     .rst_n      (rst_snapshot_n),
+    .test_mode  (test_mode),
     .rst_sync_n (rst_snapshot_sync_n)
   );
 
