@@ -1010,18 +1010,22 @@ def sweep():
 
     # core and ring reset together against a commit of channel 0, one core cycle later each time; the
     # commit is lost with the registers, and the channel stays off
-    for step in range(12, 40):
-        plan.write(1, "MODE", TRAFFIC_EDGE.mode_reg)
-        plan.catch_up()
-        start = plan.segment.next_n
-        plan.idle(20)
-        plan.wait_core(start + 20, slack=40)
-        plan.frame(1, 0x00, 1, write=True, status_mask=0xFE)
-        plan.idle(step + 4)
-        plan.reset(DOMAIN_CORE | DOMAIN_RING, traffic=8, assert_n=start + 20 + step, drain=False)
-        probe()
-        plan.frame(1, 0x01)
-        plan.frame(1, 0x00, expect=0)
+    # In the second pass the core reset outlasts the ring reset by about six ring cycles, so the ring side
+    # of the handshake leaves reset first and waits for the core. Its steps cover the copy and acknowledge.
+    for lengths, steps in (((16, 16, 16), range(12, 40)), ((120, 16, 16), range(22, 61, 3))):
+        for step in steps:
+            plan.write(1, "MODE", TRAFFIC_EDGE.mode_reg)
+            plan.catch_up()
+            start = plan.segment.next_n
+            plan.idle(20)
+            plan.wait_core(start + 20, slack=40)
+            plan.frame(1, 0x00, 1, write=True, status_mask=0xFE)
+            plan.idle(step + 4)
+            plan.reset(DOMAIN_CORE | DOMAIN_RING, lengths=lengths, traffic=8, assert_n=start + 20 + step,
+                       drain=False)
+            probe()
+            plan.frame(1, 0x01)
+            plan.frame(1, 0x00, expect=0)
 
     finish(plan)
     plan.watchdog_us = 900
