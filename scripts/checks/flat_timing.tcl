@@ -1,0 +1,90 @@
+# FLAT TIMING
+# Run as 'sta -no_init -exit scripts/checks/flat_timing.tcl' from the
+# project's root with CHECK_LEVEL, CHECK_NETLIST and CHECK_SPEF of the level.
+# At the top, CHECK_CHANNEL_NETLIST and CHECK_CHANNEL_SPEF give the routed
+# channel, which every tqa_channel instance takes. Each corner and mode gets
+# its own sta session, with one corner loaded.
+set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set modes {func shift}
+set level $::env(CHECK_LEVEL)
+
+if {![info exists ::env(CHECK_SCENE)]} {
+  set failed 0
+  foreach {corner name} $corners {
+    foreach mode $modes {
+      set ::env(CHECK_SCENE) "$corner $mode"
+      set status [catch {exec sta -no_init -exit [info script] 2>@1} output]
+      set verdicts [regexp -all -line {^flat_timing \S+ \S+ \S+: (PASS|FAIL)$} $output]
+      foreach line [split $output \n] {
+        if {[regexp {^(PASS|FAIL|flat_timing) } $line]} { puts $line }
+      }
+      if {$status || $verdicts != 1} {
+        if {$verdicts == 0} {
+          puts "FAIL $corner $mode: the sta session gave no verdict"
+          foreach line [lsearch -all -inline -regexp [split $output \n] {^Error}] { puts $line }
+        }
+        set failed 1
+      }
+    }
+  }
+  puts "flat_timing $level: [expr {$failed ? "FAIL" : "PASS"}]"
+  exit $failed
+}
+
+# ONE SCENE
+lassign $::env(CHECK_SCENE) corner mode
+set name [dict get $corners $corner]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$name.lib
+read_liberty [glob $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_${corner}_*.lib]
+
+# The channel's netlist is read first, so that the top's partitions link to
+# it as modules.
+set channel [info exists ::env(CHECK_CHANNEL_NETLIST)]
+if {$channel} {
+  read_verilog $::env(CHECK_CHANNEL_NETLIST)
+}
+read_verilog $::env(CHECK_NETLIST)
+link_design $level
+read_spef $::env(CHECK_SPEF)
+if {$channel} {
+  set copies [get_cells -quiet -filter "ref_name == tqa_channel" *]
+  if {[llength $copies] == 0} {
+    puts "FAIL $corner $mode: $level holds no tqa_channel instance"
+    puts "flat_timing $level $corner $mode: FAIL"
+    exit 1
+  }
+  foreach copy $copies {
+    read_spef -path [get_full_name $copy] $::env(CHECK_CHANNEL_SPEF)
+  }
+}
+
+# The SDC's port budgets count from the built tree's mean arrival.
+set ::clock_tree_built 1
+read_sdc constraints/$level.$mode.sdc
+set_propagated_clock [all_clocks]
+
+set failed 0
+foreach {check delay} {setup max hold min} {
+  set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack -group_path_count 1] 0]
+  if {$path eq ""} {
+    puts "FAIL $corner $mode $check: no timed path"
+    set failed 1
+    continue
+  }
+  set slack [sta::time_sta_ui [$path slack]]
+  set endpoint [get_full_name [$path pin]]
+
+  # A later search frees the paths of the earlier one, so the worst path is
+  # read out first.
+  set tns 0.0
+  foreach violation [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    set tns [expr {$tns + [sta::time_sta_ui [$violation slack]]}]
+  }
+  set verdict [expr {$slack < 0 ? "FAIL" : "PASS"}]
+  if {$slack < 0} { set failed 1 }
+  puts [format "%s %s %s %s: WNS %.3f ns, TNS %.3f ns, worst at %s" \
+    $verdict $corner $mode $check $slack $tns $endpoint]
+}
+puts "flat_timing $level $corner $mode: [expr {$failed ? "FAIL" : "PASS"}]"
+exit $failed
