@@ -7,13 +7,16 @@ ORFS_RESULTS := results/ihp-sg13g2
 
 # ORFS runs from the project's root, so that every SDC finds flow/grade.tcl
 # and the kit's sdc.tcl by the same paths as sign-off.
-# The top reads the channel's views from the same build.
-# CHANNEL_VIEWS=$(TQA_ROOT)/$(tqa_channel_RESULTS)/routed gives the top the
-# routed channel's views.
-CHANNEL_VIEWS ?= $(TQA_ROOT)/$(BUILD)/tqa_channel/$(ORFS_RESULTS)/tqa_channel/base
+# The top is synthesized against the placed channel's views, which give only
+# its ports, and built from its floorplan on with the routed channel's views
+# and GDS.
+CHANNEL_BUILD := $(TQA_ROOT)/$(BUILD)/tqa_channel/$(ORFS_RESULTS)/tqa_channel/base
+CHANNEL_PLACED_VIEWS := $(CHANNEL_BUILD)
+CHANNEL_VIEWS ?= $(CHANNEL_BUILD)/routed
+CHANNEL_GDS ?= $(CHANNEL_BUILD)/6_final.gds
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
-	CHANNEL_VIEWS=$(CHANNEL_VIEWS)
+	CHANNEL_VIEWS=$(CHANNEL_VIEWS) CHANNEL_GDS=$(CHANNEL_GDS)
 
 # CONTENT STAMPS
 # Each stage depends on a stamp of its source files rather than on the files,
@@ -22,7 +25,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 sources = $(shell flow/stamp.sh $(BUILD)/stamps/$(1) $(2))
 
 FLOW_COMMON := flow/common.mk flow/grade.tcl flow/tracks.tcl flow/fastroute.tcl \
-	flow/rows.tcl flow/scan_replace.tcl flow/global_connect.tcl
+	flow/rows.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/global_connect.tcl
 
 # LEVEL RULES
 # Each stage restarts from the first one whose inputs changed. A new SDC alone
@@ -32,13 +35,13 @@ $(1)_RESULTS := $(BUILD)/$(1)/$(ORFS_RESULTS)/$(1)/base
 $(1)_RTL = $$(shell flow/rtl_files.py $(1))
 
 $$($(1)_RESULTS)/1_2_yosys.v: $$(call sources,$(1)_synth,$$($(1)_RTL) flow/common.mk flow/$(1)/config.mk) $(2)
-	$$(call orfs,$(1)) do-yosys-canonicalize do-yosys
+	$$(call orfs,$(1)) CHANNEL_VIEWS=$(CHANNEL_PLACED_VIEWS) do-yosys-canonicalize do-yosys
 
-$$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_2_yosys.v $$(call sources,$(1)_sdc,constraints/$(1).func.sdc flow/grade.tcl)
-	cp constraints/$(1).func.sdc $$($(1)_RESULTS)/1_2_yosys.sdc
-	$$(call orfs,$(1)) do-1_synth
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_2_yosys.v $$(call sources,$(1)_sdc,constraints/$(1).flow.sdc constraints/$(1).func.sdc flow/grade.tcl)
+	cp constraints/$(1).flow.sdc $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$(call orfs,$(1)) CHANNEL_VIEWS=$(CHANNEL_PLACED_VIEWS) do-1_synth
 
-$(BUILD)/$(1)/floorplan.mk: $$($(1)_RESULTS)/1_synth.odb $$(call sources,$(1)_size,flow/$(1)/size.tcl)
+$(BUILD)/$(1)/floorplan.mk: $$($(1)_RESULTS)/1_synth.odb $$(call sources,$(1)_size,flow/$(1)/size.tcl) $(3)
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(TQA_ROOT)/flow/$(1)/size.tcl
 
 $$($(1)_RESULTS)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.mk \
@@ -62,7 +65,7 @@ place-check-$(1): $$($(1)_RESULTS)/3_place.odb
 endef
 
 $(eval $(call level_rules,tqa_channel,))
-$(eval $(call level_rules,dwarka_tqa,$(BUILD)/tqa_channel/abstract.done))
+$(eval $(call level_rules,dwarka_tqa,$(BUILD)/tqa_channel/abstract.done,$(BUILD)/tqa_channel/abstract_routed.done))
 
 # STAGES AFTER PLACEMENT
 # These stages read the level's backend.mk, which adds their settings to
@@ -71,7 +74,7 @@ orfs_backend = $(call orfs,$(1)) DESIGN_CONFIG=flow/$(1)/backend.mk
 
 define backend_rules
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb \
-		$$(call sources,$(1)_cts,flow/$(1)/backend.mk flow/post_cts.tcl constraints/$(1).func.sdc)
+		$$(call sources,$(1)_cts,flow/$(1)/backend.mk $$(wildcard flow/$(1)/pre_cts.tcl) flow/post_cts.tcl constraints/$(1).flow.sdc constraints/$(1).func.sdc)
 	$$(call orfs_backend,$(1)) do-cts
 
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(call sources,$(1)_grt,flow/pre_global_route.tcl)
@@ -95,13 +98,14 @@ gds-$(1): $$($(1)_RESULTS)/6_final.gds
 endef
 
 $(eval $(call backend_rules,tqa_channel))
+$(eval $(call backend_rules,dwarka_tqa))
 
 # CHANNEL ABSTRACT
 # The top reads the placed channel as a macro. Each Liberty view is written in
 # a session with one corner loaded, since with both the fast view takes the
 # slow clock-to-output.
 $(BUILD)/tqa_channel/abstract.done: $(tqa_channel_RESULTS)/3_place.odb \
-		$(call sources,tqa_channel_abstract,flow/abstract.tcl)
+		$(call sources,tqa_channel_abstract,flow/abstract.tcl flow/abstract_lef.py)
 	$(call orfs,tqa_channel) run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl ABSTRACT_STAGE=3_place \
 		CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
 	$(call orfs,tqa_channel) run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl ABSTRACT_STAGE=3_place \
@@ -113,8 +117,8 @@ $(BUILD)/tqa_channel/abstract.done: $(tqa_channel_RESULTS)/3_place.odb \
 # ROUTED CHANNEL ABSTRACT
 # The same views from the routed database and its extracted parasitics, in
 # the results' routed folder.
-$(BUILD)/tqa_channel/abstract_routed.done: $(tqa_channel_RESULTS)/6_final.odb \
-		$(call sources,tqa_channel_abstract_routed,flow/abstract.tcl)
+$(BUILD)/tqa_channel/abstract_routed.done: $(tqa_channel_RESULTS)/6_final.odb $(tqa_channel_RESULTS)/6_final.gds \
+		$(call sources,tqa_channel_abstract_routed,flow/abstract.tcl flow/abstract_lef.py)
 	$(call orfs_backend,tqa_channel) run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl ABSTRACT_STAGE=6_final \
 		CORNERS=slow RUN_LOG_NAME_STEM=abstract_routed_slow
 	$(call orfs_backend,tqa_channel) run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl ABSTRACT_STAGE=6_final \
@@ -214,3 +218,156 @@ test-xcheck:
 	grep "^XCHECK FAIL" $(XCHECK_BAD)/check.log
 	grep -q "^XCHECK FAIL ro_valid = x" $(XCHECK_BAD)/check.log
 	@echo "test-xcheck: the unknown ro_valid was caught"
+
+
+# LAYOUT CHECKS
+# Each check reads a level's databases, netlist and parasitics or its
+# sign-off outputs, prints a line for each item and a last PASS or FAIL line,
+# and fails when it can't read what it needs. Clock slew and current density
+# read the sign-off's own export, parasitics and grid results, so they follow
+# a full sign-off run of the level.
+CHECKS := build/checks
+SIGNOFF_OUT ?= build/signoff
+LAYOUT_LEVELS := tqa_channel dwarka_tqa
+
+# The top is timed flat with the routed channel in each partition, and its
+# clock slew with the channel's timing views.
+flat_channel = $(if $(filter dwarka_tqa,$(1)),CHECK_CHANNEL_NETLIST=$(tqa_channel_RESULTS)/6_final.v \
+	CHECK_CHANNEL_SPEF=$(tqa_channel_RESULTS)/6_final.spef)
+block_views = $(if $(filter dwarka_tqa,$(1)),CHECK_BLOCK_VIEWS=$(CHANNEL_VIEWS))
+
+define layout_checks
+.PHONY: layout-checks-$(1) check-clock-trunks-$(1) check-clock-slew-$(1) check-flat-timing-$(1) \
+	check-hold-area-$(1) check-ir-drop-$(1) check-current-density-$(1) check-channels-$(1)
+layout-checks-$(1): check-clock-trunks-$(1) check-clock-slew-$(1) check-flat-timing-$(1) \
+	check-hold-area-$(1) check-ir-drop-$(1) check-current-density-$(1) check-channels-$(1)
+
+check-clock-trunks-$(1):
+	openroad -python -no_splash -exit scripts/checks/clock_trunks.py $$($(1)_RESULTS)/6_final.odb
+
+check-clock-slew-$(1):
+	CHECK_LEVEL=$(1) CHECK_SIGNOFF=$(SIGNOFF_OUT)/$(1) $(call block_views,$(1)) \
+		sta -no_init -exit scripts/checks/clock_slew.tcl
+
+check-flat-timing-$(1):
+	CHECK_LEVEL=$(1) CHECK_NETLIST=$$($(1)_RESULTS)/6_final.v CHECK_SPEF=$$($(1)_RESULTS)/6_final.spef \
+		$(call flat_channel,$(1)) sta -no_init -exit scripts/checks/flat_timing.tcl
+
+check-hold-area-$(1):
+	openroad -python -no_splash -exit scripts/checks/hold_area.py $$($(1)_RESULTS)/6_final.odb
+
+check-ir-drop-$(1):
+	python3 scripts/checks/ir_drop.py signoff/$(1).limits.toml $(SIGNOFF_OUT)/$(1)/ir
+
+check-current-density-$(1):
+	openroad -python -no_splash -exit scripts/checks/current_density.py \
+		$(SIGNOFF_OUT)/$(1)/layout/final.odb $(SIGNOFF_OUT)/$(1)/ir
+
+check-channels-$(1):
+	openroad -python -no_splash -exit scripts/checks/channels.py $$($(1)_RESULTS)/2_floorplan.odb
+endef
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_checks,$(level))))
+
+# LAYOUT CHECK TESTS
+# Each check fails once on a bad copy of the channel's data (the top's
+# floorplan for the channels), and the log must give the planted reason.
+.PHONY: test-layout-checks test-check-clock-trunks test-check-clock-slew test-check-flat-timing \
+	test-check-hold-area test-check-ir-drop test-check-current-density test-check-channels
+test-layout-checks: test-check-clock-trunks test-check-clock-slew test-check-flat-timing \
+	test-check-hold-area test-check-ir-drop test-check-current-density test-check-channels
+	@echo "test-layout-checks: every layout check failed on its bad input"
+
+# The root trunk clk_core without its rule.
+test-check-clock-trunks:
+	rm -rf $(CHECKS)/clock_trunks && mkdir -p $(CHECKS)/clock_trunks
+	openroad -python -no_splash -exit tests/checks/drop_trunk_rule.py \
+		$(tqa_channel_RESULTS)/6_final.odb $(CHECKS)/clock_trunks/6_final.odb
+	! openroad -python -no_splash -exit scripts/checks/clock_trunks.py $(CHECKS)/clock_trunks/6_final.odb \
+		> $(CHECKS)/clock_trunks/check.log 2>&1
+	grep -q "^FAIL clk_core: .*; no rule; lacks a rule of 0.40 um width and 0.42 um spacing" \
+		$(CHECKS)/clock_trunks/check.log
+	@echo "test-check-clock-trunks: the trunk without its rule was caught"
+
+# The buffer that drives the widest clock net swapped for sg13g2_buf_1, with
+# the sign-off's parasitics.
+test-check-clock-slew:
+	rm -rf $(CHECKS)/clock_slew && mkdir -p $(CHECKS)/clock_slew/layout
+	ln -s $(CURDIR)/$(SIGNOFF_OUT)/tqa_channel/parasitics $(CHECKS)/clock_slew/parasitics
+	CHECK_SOURCE_ODB=$(SIGNOFF_OUT)/tqa_channel/layout/final.odb \
+		CHECK_TARGET_NETLIST=$(CHECKS)/clock_slew/layout/final.v \
+		openroad -no_splash -exit tests/checks/weak_trunk_driver.tcl
+	! CHECK_LEVEL=tqa_channel CHECK_SIGNOFF=$(CHECKS)/clock_slew sta -no_init -exit scripts/checks/clock_slew.tcl \
+		> $(CHECKS)/clock_slew/check.log 2>&1
+	grep -q "^FAIL slow func clk_core: .* worst slew 0\.[5-9]" $(CHECKS)/clock_slew/check.log
+	@echo "test-check-clock-slew: the slow clock edge was caught"
+
+# A delay cell in front of the sample register u_input/out_samples[50].
+test-check-flat-timing:
+	rm -rf $(CHECKS)/flat_timing && mkdir -p $(CHECKS)/flat_timing
+	CHECK_SOURCE_ODB=$(tqa_channel_RESULTS)/6_final.odb CHECK_TARGET_NETLIST=$(CHECKS)/flat_timing/6_final.v \
+		openroad -no_splash -exit tests/checks/slow_sample_input.tcl
+	! CHECK_LEVEL=tqa_channel CHECK_NETLIST=$(CHECKS)/flat_timing/6_final.v \
+		CHECK_SPEF=$(tqa_channel_RESULTS)/6_final.spef sta -no_init -exit scripts/checks/flat_timing.tcl \
+		> $(CHECKS)/flat_timing/check.log 2>&1
+	grep -q '^FAIL slow func setup: WNS -.* at u_input/out_samples\[50\]' $(CHECKS)/flat_timing/check.log
+	@echo "test-check-flat-timing: the negative setup slack was caught"
+
+# 1,600 more hold delay cells.
+test-check-hold-area:
+	rm -rf $(CHECKS)/hold_area && mkdir -p $(CHECKS)/hold_area
+	openroad -python -no_splash -exit tests/checks/add_hold_cells.py \
+		$(tqa_channel_RESULTS)/6_final.odb $(CHECKS)/hold_area/6_final.odb
+	! openroad -python -no_splash -exit scripts/checks/hold_area.py $(CHECKS)/hold_area/6_final.odb \
+		> $(CHECKS)/hold_area/check.log 2>&1
+	grep -q "^hold_area tqa_channel: FAIL, .* of hold cells is" $(CHECKS)/hold_area/check.log
+	@echo "test-check-hold-area: the excess of hold cells was caught"
+
+# One VDD node lowered to 1.185 V, a drop of 1.25%.
+test-check-ir-drop:
+	rm -rf $(CHECKS)/ir_drop && mkdir -p $(CHECKS)/ir_drop/ir
+	cp $(SIGNOFF_OUT)/tqa_channel/ir/VSS.voltage.csv $(CHECKS)/ir_drop/ir/
+	awk -F, -v OFS=, 'NR == 2 {$$6 = "1.185000"} {print}' $(SIGNOFF_OUT)/tqa_channel/ir/VDD.voltage.csv \
+		> $(CHECKS)/ir_drop/ir/VDD.voltage.csv
+	! python3 scripts/checks/ir_drop.py signoff/tqa_channel.limits.toml $(CHECKS)/ir_drop/ir \
+		> $(CHECKS)/ir_drop/check.log 2>&1
+	grep -q "^FAIL VDD drop 15.00 mV (1.250% " $(CHECKS)/ir_drop/check.log
+	@echo "test-check-ir-drop: the lowered VDD node was caught"
+
+# One Metal1 segment of VDD carrying 2 mA.
+test-check-current-density:
+	rm -rf $(CHECKS)/current_density && mkdir -p $(CHECKS)/current_density/ir
+	cp $(SIGNOFF_OUT)/tqa_channel/ir/VSS.current.csv $(CHECKS)/current_density/ir/
+	awk -F, -v OFS=, 'NR == 2 {$$7 = "2.000e-03"} {print}' $(SIGNOFF_OUT)/tqa_channel/ir/VDD.current.csv \
+		> $(CHECKS)/current_density/ir/VDD.current.csv
+	! openroad -python -no_splash -exit scripts/checks/current_density.py \
+		$(SIGNOFF_OUT)/tqa_channel/layout/final.odb $(CHECKS)/current_density/ir \
+		> $(CHECKS)/current_density/check.log 2>&1
+	grep -q "^FAIL Metal1: worst [0-9.]*% of 1.0 mA/um, 2.0000 mA" $(CHECKS)/current_density/check.log
+	@echo "test-check-current-density: the overloaded Metal1 segment was caught"
+
+# The top's trigger log SRAMs 15 um further south, which widens the plain
+# channel under u_ch1 to 45.24 um.
+test-check-channels:
+	rm -rf $(CHECKS)/channels && mkdir -p $(CHECKS)/channels
+	openroad -python -no_splash -exit tests/checks/move_log_srams.py \
+		$(dwarka_tqa_RESULTS)/2_floorplan.odb $(CHECKS)/channels/2_floorplan.odb
+	! openroad -python -no_splash -exit scripts/checks/channels.py $(CHECKS)/channels/2_floorplan.odb \
+		> $(CHECKS)/channels/check.log 2>&1
+	grep -q "^FAIL plain channel u_ch1 to u_log/u_ram/u_ram_lo: 45.24 um" $(CHECKS)/channels/check.log
+	@echo "test-check-channels: the wide plain channel was caught"
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command at each level, and
+# the project's own checks with their failing cases. Each step runs, and the
+# target fails at the end if any of them failed. It runs outside CI.
+SIGNOFF_JOBS ?= 8
+OWN_CHECKS := layout-checks-tqa_channel layout-checks-dwarka_tqa scan-shift xcheck \
+	test-layout-checks test-scan-shift test-xcheck
+
+.PHONY: signoff
+signoff: gds-tqa_channel abstract-routed-tqa_channel gds-dwarka_tqa
+	status=0; \
+	signoff run signoff/tqa_channel.toml --out $(SIGNOFF_OUT)/tqa_channel -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/dwarka_tqa.toml --out $(SIGNOFF_OUT)/dwarka_tqa -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status

@@ -6,8 +6,12 @@ set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # MODE
-set_case_analysis 0 [get_ports test_mode] ;# functional mode: reset bypass off, clock gates free
-set_case_analysis 0 [get_ports scan_en] ;# functional mode: no shift
+# The flow's own constraints leave both ports free (tqa_scan_free), so that
+# scan_en is buffered and the scan paths get hold repair.
+if {![info exists ::tqa_scan_free]} {
+  set_case_analysis 0 [get_ports test_mode] ;# functional mode: reset bypass off, clock gates free
+  set_case_analysis 0 [get_ports scan_en] ;# functional mode: no shift
+}
 
 # GRADE
 source flow/grade.tcl

@@ -38,4 +38,11 @@ write_timing_model -scene $corner -library_name tqa_channel_$corner -cell_name t
   $views/tqa_channel_$corner.lib
 
 # PHYSICAL VIEW
-write_abstract_lef -bloat_occupied_layers $views/tqa_channel.lef
+# The top routes over the channel on its free Metal4 and Metal5 tracks, so
+# the LEF obstructs those layers with the channel's own shapes, bloated by a
+# minimum width and merged. Metal1 to Metal3 stay whole obstructions.
+write_abstract_lef -bloat_occupied_layers $views/tqa_channel_occupied.lef
+write_abstract_lef -bloat_factor 1 $views/tqa_channel_shapes.lef
+puts [exec python3 $::env(TQA_ROOT)/flow/abstract_lef.py $views/tqa_channel_occupied.lef \
+  $views/tqa_channel_shapes.lef $views/tqa_channel.lef]
+file delete $views/tqa_channel_occupied.lef $views/tqa_channel_shapes.lef

@@ -36,20 +36,13 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops
 set setup_log [sta::redirect_string_end]
 puts $report $setup_log
-# Scan inputs stay open until the chains are stitched. Those alone are left
-# out, and any other endpoint without a constraint fails.
-set open_scan_inputs 0
+# Every endpoint needs a constraint, the stitched scan inputs too.
 set unconstrained {}
 foreach line [split $setup_log "\n"] {
-  if {![regexp {^  (\S+)$} $line -> pin_name]} continue
-  set pin [sta::find_pin $pin_name]
-  if {[file tail $pin_name] eq "SCD" && $pin ne "NULL" && [$pin net] eq "NULL"} {
-    incr open_scan_inputs
-  } else {
+  if {[regexp {^  (\S+)$} $line -> pin_name]} {
     lappend unconstrained $pin_name
   }
 }
-puts $report "open scan inputs left out: $open_scan_inputs"
 foreach pin_name $unconstrained {
   lappend failures "unconstrained endpoint $pin_name"
 }

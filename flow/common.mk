@@ -46,4 +46,12 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
+# The chains are stitched by location after the first global placement.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TQA_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TQA_ROOT)/flow/global_connect.tcl
+
+# REPAIR
+# Repair aims 30% under the limits, since the extracted loads of long nets
+# to the SRAMs came out above the placement and global-route estimates.
+export SLEW_MARGIN = 30
+export CAP_MARGIN = 30

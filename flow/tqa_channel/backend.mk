@@ -14,7 +14,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
 	-sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TQA_ROOT)/flow/post_cts.tcl
-export TQA_SDC = $(TQA_ROOT)/constraints/tqa_channel.func.sdc
+export TQA_SDC = $(TQA_ROOT)/constraints/tqa_channel.flow.sdc
 
 # REPORTS
 # The stock metrics took about 15 of the 17 minutes of global route. Slack

@@ -5,7 +5,7 @@ include $(TQA_ROOT)/flow/common.mk
 
 # SYNTHESIS
 export VERILOG_FILES ?= $(shell $(TQA_ROOT)/flow/rtl_files.py tqa_channel)
-export SDC_FILE = $(TQA_ROOT)/constraints/tqa_channel.func.sdc
+export SDC_FILE = $(TQA_ROOT)/constraints/tqa_channel.flow.sdc
 
 # FLOORPLAN
 # DIE_AREA and CORE_AREA come from size.tcl, which runs on the synthesized
