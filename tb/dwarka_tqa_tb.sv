@@ -199,6 +199,8 @@ module dwarka_tqa_tb;
       if (stim_mem[line][279:264] == 16'h0) begin
         if (stim_mem[line][263:256] == 8'hFF)
           break;
+        if (segment_count == SEGMENTS)
+          $fatal(1, "case %s holds more than %0d segments", test_name, SEGMENTS);
         segment_start[segment_count] = line + 1;
         segment_count++;
       end
