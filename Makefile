@@ -24,6 +24,9 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 # inputs changed in content.
 sources = $(shell flow/stamp.sh $(BUILD)/stamps/$(1) $(2))
 
+# Hooks of the stages after placement, which the floorplan does not read.
+BACKEND_HOOKS := %/pre_cts.tcl %/pre_global_route.tcl
+
 FLOW_COMMON := flow/common.mk flow/grade.tcl flow/tracks.tcl flow/fastroute.tcl \
 	flow/rows.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/global_connect.tcl
 
@@ -45,7 +48,7 @@ $(BUILD)/$(1)/floorplan.mk: $$($(1)_RESULTS)/1_synth.odb $$(call sources,$(1)_si
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(TQA_ROOT)/flow/$(1)/size.tcl
 
 $$($(1)_RESULTS)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.mk \
-		$$(call sources,$(1)_floorplan,$(FLOW_COMMON) $$(wildcard flow/$(1)/*.tcl))
+		$$(call sources,$(1)_floorplan,$(FLOW_COMMON) $$(filter-out $(BACKEND_HOOKS),$$(wildcard flow/$(1)/*.tcl)))
 	$$(call orfs,$(1)) do-floorplan
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb
@@ -77,7 +80,7 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb \
 		$$(call sources,$(1)_cts,flow/$(1)/backend.mk $$(wildcard flow/$(1)/pre_cts.tcl) flow/post_cts.tcl constraints/$(1).flow.sdc constraints/$(1).func.sdc)
 	$$(call orfs_backend,$(1)) do-cts
 
-$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(call sources,$(1)_grt,flow/pre_global_route.tcl)
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(call sources,$(1)_grt,flow/pre_global_route.tcl $$(wildcard flow/$(1)/pre_global_route.tcl))
 	$$(call orfs_backend,$(1)) do-5_1_grt
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb

@@ -60,8 +60,9 @@ foreach k {0 1 2} {
 }
 
 # CLOCK DOMAINS
-# Cells still unplaced when every pin is fixed, since the flow then skips
-# this step's own placement. Place them here so the order follows the layout.
+# The flow skips this step's placement when every pin is fixed, which leaves
+# the cells unplaced. They are placed here, so that the order follows the
+# layout.
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -143,11 +144,11 @@ foreach k {0 1 2} {
     set place_at {}
   }
   set latch [odb::dbInst_create $block $master_latch scan_lockup_$k]
-  set tie [odb::dbInst_create $block $master_tie scan_lockup_tie_$k]
+  set tie [odb::dbInst_create $block $master_tie scan_tie_$k]
   set gate [odb::dbInst_create $block $master_and scan_out_gate_$k]
   [$latch findITerm D] connect $previous
   [$latch findITerm GATE_N] connect $clock_net
-  set net [odb::dbNet_create $block scan_lockup_reset_$k]
+  set net [odb::dbNet_create $block scan_tie_high_$k]
   [$tie findITerm L_HI] connect $net
   [$latch findITerm RESET_B] connect $net
   set net [odb::dbNet_create $block scan_link_lockup_$k]

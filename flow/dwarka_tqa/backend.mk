@@ -24,7 +24,7 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
 
 # GLOBAL ROUTE
-export PRE_GLOBAL_ROUTE_TCL = $(TQA_ROOT)/flow/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TQA_ROOT)/flow/dwarka_tqa/pre_global_route.tcl
 
 # FILL
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
