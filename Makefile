@@ -374,3 +374,31 @@ signoff: gds-tqa_channel abstract-routed-tqa_channel gds-dwarka_tqa
 	signoff run signoff/dwarka_tqa.toml --out $(SIGNOFF_OUT)/dwarka_tqa -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
+
+# SCAN SHIFT
+# The top's chains run through the four channels, so the shift reads the
+# final netlists and chain orders of both levels.
+tqa_channel_REPORTS := $(BUILD)/tqa_channel/reports/ihp-sg13g2/tqa_channel/base
+dwarka_tqa_REPORTS := $(BUILD)/dwarka_tqa/reports/ihp-sg13g2/dwarka_tqa/base
+SCAN_INPUTS = $(dwarka_tqa_RESULTS)/6_final.v $(dwarka_tqa_REPORTS)/scan_chains.txt \
+	$(tqa_channel_RESULTS)/6_final.v $(tqa_channel_REPORTS)/scan_chains.txt
+SCAN := build/scan
+SCAN_CROSSED := $(SCAN)/crossed
+
+.PHONY: scan-shift test-scan-shift
+scan-shift:
+	tests/scan/run_shift.sh dwarka_tqa $(SCAN)/shift $(SCAN_INPUTS)
+
+# The failing case swaps the scan inputs of two of the top's own flops in
+# chains 0 and 1, which must break both flushes and leave chain 2's intact.
+test-scan-shift:
+	rm -rf $(SCAN_CROSSED) && mkdir -p $(SCAN_CROSSED)
+	tests/scan/cross_link.py $(dwarka_tqa_RESULTS)/6_final.v $(dwarka_tqa_REPORTS)/scan_chains.txt \
+		$(SCAN_CROSSED)/6_final.v
+	! SCAN_RUNS=flush tests/scan/run_shift.sh dwarka_tqa $(SCAN_CROSSED)/sim $(SCAN_CROSSED)/6_final.v \
+		$(wordlist 2,4,$(SCAN_INPUTS)) > $(SCAN_CROSSED)/check.log 2>&1
+	grep "^SCAN FAIL" $(SCAN_CROSSED)/check.log
+	grep -q "^SCAN FAIL chain 0 flush: " $(SCAN_CROSSED)/check.log
+	grep -q "^SCAN FAIL chain 1 flush: " $(SCAN_CROSSED)/check.log
+	grep -q "^SCAN PASS chain 2 flush: " $(SCAN_CROSSED)/check.log
+	@echo "test-scan-shift: the crossed scan link was caught"
