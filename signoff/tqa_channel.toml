@@ -22,13 +22,13 @@ odb = "$RESULTS/6_final.odb"
 gds = "$RESULTS/6_final.gds"
 
 # SCAN
-# Scan flops and the scan enable's wiring are added at the floorplan. The
-# chains are not stitched yet, so scan_in is open and scan_out tied low.
+# Scan flops replace plain flops at the floorplan and the chains are stitched
+# after the first global placement.
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace plain flops after synthesis and their enables join scan_en"
+reason = "scan flops, chains, lockup latches and scan output gates are added after synthesis"
 
 # PORT BUDGETS
 # The channel's ports face the top's own flops. The boundary stage gives the
@@ -129,15 +129,15 @@ reason = "four-phase commit handshake, each level through a two-flop synchronize
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_ring.u_core_alive.sync_stage1_q", "u_regs.u_handshake.u_ring_reset.sync_stage1_q",
-      "u_regs.u_handshake.u_ring_reset.rst_sync_n", "u_regs.u_handshake.u_core_up.sync_stage1_q"]
+      "u_regs.u_handshake.u_ring_reset.sync_stage2_q", "u_regs.u_handshake.u_core_up.sync_stage1_q"]
 modes = ["func"]
 reason = "the core reset reaches the ring and the handshake through two-flop synchronizers"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_ring_n"]
-to = ["u_regs.u_handshake.u_core_reset.sync_stage1_q", "u_regs.u_handshake.u_core_reset.rst_sync_n",
-      "u_regs.u_snapshot_reset.sync_stage1_q", "u_regs.u_snapshot_reset.rst_sync_n",
+to = ["u_regs.u_handshake.u_core_reset.sync_stage1_q", "u_regs.u_handshake.u_core_reset.sync_stage2_q",
+      "u_regs.u_snapshot_reset.sync_stage1_q", "u_regs.u_snapshot_reset.sync_stage2_q",
       "u_regs.u_handshake.u_ring_up.sync_stage1_q"]
 modes = ["func"]
 reason = "the ring reset reaches the core side of the handshake and the snapshot through two-flop synchronizers"
@@ -168,18 +168,8 @@ scheme = "qualified"
 from = ["u_regs.status_snap_q", "u_regs.qual_snap_q", "u_regs.lost_snap_q"]
 reason = "status snapshot taken on copy and read at the ring only once busy has fallen, which follows the synchronized acknowledge"
 
-# SCAN NOT YET STITCHED
+# SCAN LOCKUPS
 [[allow]]
-what = "unread_input"
-names = ["scan_in*"]
-reason = "scan chains are not stitched yet, so the scan inputs are open"
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out*"]
-reason = "scan chains are not stitched yet, so the scan outputs are tied low in the RTL"
-
-[[allow]]
-what = "undriven"
-names = ["*.SCD"]
-reason = "scan chains are not stitched yet, so the scan flops' scan data pins are open"
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each scan chain ends in a lockup latch, so that the next segment on another clock tree meets hold"
