@@ -235,8 +235,10 @@ LAYOUT_LEVELS := tqa_channel dwarka_tqa
 
 # The top is timed flat with the routed channel in each partition, and its
 # clock slew with the channel's timing views.
-flat_channel = $(if $(filter dwarka_tqa,$(1)),CHECK_CHANNEL_NETLIST=$(tqa_channel_RESULTS)/6_final.v \
-	CHECK_CHANNEL_SPEF=$(tqa_channel_RESULTS)/6_final.spef)
+# Flat timing reads the netlists and per-corner extractions of the sign-off
+# runs.
+flat_channel = $(if $(filter dwarka_tqa,$(1)),CHECK_CHANNEL_NETLIST=$(SIGNOFF_OUT)/tqa_channel/layout/final.v \
+	CHECK_CHANNEL_SPEF=$(SIGNOFF_OUT)/tqa_channel/parasitics/%CORNER%.spef)
 block_views = $(if $(filter dwarka_tqa,$(1)),CHECK_BLOCK_VIEWS=$(CHANNEL_VIEWS))
 
 define layout_checks
@@ -253,7 +255,8 @@ check-clock-slew-$(1):
 		sta -no_init -exit scripts/checks/clock_slew.tcl
 
 check-flat-timing-$(1):
-	CHECK_LEVEL=$(1) CHECK_NETLIST=$$($(1)_RESULTS)/6_final.v CHECK_SPEF=$$($(1)_RESULTS)/6_final.spef \
+	CHECK_LEVEL=$(1) CHECK_NETLIST=$(SIGNOFF_OUT)/$(1)/layout/final.v \
+		CHECK_SPEF=$(SIGNOFF_OUT)/$(1)/parasitics/%CORNER%.spef \
 		$(call flat_channel,$(1)) sta -no_init -exit scripts/checks/flat_timing.tcl
 
 check-hold-area-$(1):

@@ -24,6 +24,11 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.05
 
 # GLOBAL ROUTE
+# About 130 nets join the logic gap under u_ch3 to the spine above it, and
+# the router finds their way round u_ch3 only over many rounds (1,297
+# overflows after 5, 15 after 30 in the second top run). It gets 100 rounds,
+# and a rest of overflow is left to the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -allow_congestion -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(TQA_ROOT)/flow/dwarka_tqa/pre_global_route.tcl
 
 # FILL

@@ -2,8 +2,10 @@
 # Run as 'sta -no_init -exit scripts/checks/flat_timing.tcl' from the
 # project's root with CHECK_LEVEL, CHECK_NETLIST and CHECK_SPEF of the level.
 # At the top, CHECK_CHANNEL_NETLIST and CHECK_CHANNEL_SPEF give the routed
-# channel, which every tqa_channel instance takes. Each corner and mode gets
-# its own sta session, with one corner loaded.
+# channel, which every tqa_channel instance takes. %CORNER% in a SPEF path
+# stands for the corner's Liberty name, so that each corner reads its own
+# extraction. Each corner and mode gets its own sta session, with one corner
+# loaded.
 set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set modes {func shift}
 set level $::env(CHECK_LEVEL)
@@ -46,7 +48,7 @@ if {$channel} {
 }
 read_verilog $::env(CHECK_NETLIST)
 link_design $level
-read_spef $::env(CHECK_SPEF)
+read_spef [string map [list %CORNER% $name] $::env(CHECK_SPEF)]
 if {$channel} {
   set copies [get_cells -quiet -filter "ref_name == tqa_channel" *]
   if {[llength $copies] == 0} {
@@ -55,11 +57,16 @@ if {$channel} {
     exit 1
   }
   foreach copy $copies {
-    read_spef -path [get_full_name $copy] $::env(CHECK_CHANNEL_SPEF)
+    read_spef -path [get_full_name $copy] [string map [list %CORNER% $name] $::env(CHECK_CHANNEL_SPEF)]
   }
 }
 
-# The SDC's port budgets count from the built tree's mean arrival.
+# The grade's derates come with on-chip variation analysis, which removes the
+# pessimism of the launch and capture clocks' common path. It is set ahead of
+# the SDC, whose port budgets count from the built tree's mean arrival.
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 set ::clock_tree_built 1
 read_sdc constraints/$level.$mode.sdc
 set_propagated_clock [all_clocks]
