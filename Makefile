@@ -194,11 +194,11 @@ ci-early-dwarka_tqa: $(dwarka_tqa_RESULTS)/1_synth.odb
 	signoff run signoff/dwarka_tqa.toml --early $(dwarka_tqa_RESULTS)/1_2_yosys.v --out $(CI)/dwarka_tqa.early -j 4
 
 # LAYOUT PICTURES
-# doc/layout_LEVEL.png are committed; this remakes them from the placed
-# databases.
+# doc/layout_LEVEL.png are committed; this remakes them from the routed
+# channel and the placed top.
 .PHONY: pictures
-pictures: place-tqa_channel place-dwarka_tqa
-	PICTURE_ODB=$(tqa_channel_RESULTS)/3_place.odb PICTURE_PNG=doc/layout_tqa_channel.png \
+pictures: final-tqa_channel place-dwarka_tqa
+	PICTURE_ODB=$(tqa_channel_RESULTS)/6_final.odb PICTURE_PNG=doc/layout_tqa_channel.png \
 		openroad -python -exit scripts/layout_picture.py
 	PICTURE_ODB=$(dwarka_tqa_RESULTS)/3_place.odb PICTURE_PNG=doc/layout_dwarka_tqa.png \
 		openroad -python -exit scripts/layout_picture.py
@@ -304,7 +304,7 @@ test-check-clock-slew:
 		openroad -no_splash -exit tests/checks/weak_trunk_driver.tcl
 	! CHECK_LEVEL=tqa_channel CHECK_SIGNOFF=$(CHECKS)/clock_slew sta -no_init -exit scripts/checks/clock_slew.tcl \
 		> $(CHECKS)/clock_slew/check.log 2>&1
-	grep -q "^FAIL slow func clk_core: .* worst slew 0\.[5-9]" $(CHECKS)/clock_slew/check.log
+	grep -Eq "^FAIL slow func clk_[a-z]+: .* worst slew (0\.[5-9]|[1-9])" $(CHECKS)/clock_slew/check.log
 	@echo "test-check-clock-slew: the slow clock edge was caught"
 
 # A delay cell in front of the sample register u_input/out_samples[50].

@@ -2,8 +2,8 @@
 # Run as 'sta -no_init -exit scripts/checks/clock_slew.tcl' from the project's
 # root with CHECK_LEVEL, CHECK_SIGNOFF (the level's sign-off folder, whose
 # netlist and parasitics of each corner are read together) and, at the top,
-# CHECK_BLOCK_VIEWS (the channel's Liberty views). Each corner and mode gets its own sta session, because an
-# SDC can't be unloaded.
+# CHECK_BLOCK_VIEWS (the channel's Liberty views). Each corner and mode gets
+# its own sta session, because an SDC can't be unloaded.
 set limit 0.5
 set sram_limit 0.15
 set corners {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
@@ -11,26 +11,8 @@ set modes {func shift}
 set level $::env(CHECK_LEVEL)
 
 if {![info exists ::env(CHECK_SCENE)]} {
-  set failed 0
-  foreach {corner name} $corners {
-    foreach mode $modes {
-      set ::env(CHECK_SCENE) "$corner $mode"
-      set status [catch {exec sta -no_init -exit [info script] 2>@1} output]
-      set verdicts [regexp -all -line {^clock_slew \S+ \S+ \S+: (PASS|FAIL)$} $output]
-      foreach line [split $output \n] {
-        if {[regexp {^(PASS|FAIL|clock_slew) } $line]} { puts $line }
-      }
-      if {$status || $verdicts != 1} {
-        if {$verdicts == 0} {
-          puts "FAIL $corner $mode: the sta session gave no verdict"
-          foreach line [lsearch -all -inline -regexp [split $output \n] {^Error}] { puts $line }
-        }
-        set failed 1
-      }
-    }
-  }
-  puts "clock_slew $level: [expr {$failed ? "FAIL" : "PASS"}]"
-  exit $failed
+  source [file join [file dirname [info script]] scenes.tcl]
+  run_scenes clock_slew $level $corners $modes [info script]
 }
 
 # ONE SCENE

@@ -11,26 +11,8 @@ set modes {func shift}
 set level $::env(CHECK_LEVEL)
 
 if {![info exists ::env(CHECK_SCENE)]} {
-  set failed 0
-  foreach {corner name} $corners {
-    foreach mode $modes {
-      set ::env(CHECK_SCENE) "$corner $mode"
-      set status [catch {exec sta -no_init -exit [info script] 2>@1} output]
-      set verdicts [regexp -all -line {^flat_timing \S+ \S+ \S+: (PASS|FAIL)$} $output]
-      foreach line [split $output \n] {
-        if {[regexp {^(PASS|FAIL|flat_timing) } $line]} { puts $line }
-      }
-      if {$status || $verdicts != 1} {
-        if {$verdicts == 0} {
-          puts "FAIL $corner $mode: the sta session gave no verdict"
-          foreach line [lsearch -all -inline -regexp [split $output \n] {^Error}] { puts $line }
-        }
-        set failed 1
-      }
-    }
-  }
-  puts "flat_timing $level: [expr {$failed ? "FAIL" : "PASS"}]"
-  exit $failed
+  source [file join [file dirname [info script]] scenes.tcl]
+  run_scenes flat_timing $level $corners $modes [info script]
 }
 
 # ONE SCENE
