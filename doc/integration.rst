@@ -70,7 +70,12 @@ inside the block.
 Hand-off views
 --------------
 
-``make`` builds the GDS, LEF, Liberty, netlist, SPEF and SDC of each level
-once the flow after placement is in place. At this release only the placed
-channel's LEF and Liberty views exist (under ``build/``); the rest is open, as
-the README says.
+``make gds-dwarka_tqa`` builds each level from its sources to GDS, and
+``make signoff`` then runs the sign-off command and the project's own checks
+at both levels. The channel's routed views (LEF, one Liberty file per corner
+written in a session of its own, netlist, SPEF) are written to the channel's
+results under ``routed``. The channel's LEF obstructs Metal1 to Metal3 whole
+and Metal4 and Metal5 by the channel's own shapes, so the top routes over
+the channels on their free upper tracks; the top's wires there are not part
+of the channel's timing views. The top's own hand-off views (abstract LEF and
+Liberty of ``dwarka_tqa``) are not written yet.

@@ -109,3 +109,43 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      - 3
      -
      - 341,334 at floorplan
+   * - r09_channel_scan_signoff
+     - working tree between 992ddd5 and 8808d59
+     - tqa_channel
+     - GDS, sign-off (FAIL on record only)
+     - +0.142
+     - 0.000
+     - +0.006
+     - 0
+     - 0 (KLayout deck)
+     - 360,920
+   * - r10_top_first_tree
+     - 8808d59 and scratch builds
+     - dwarka_tqa
+     - clock tree, global route (stopped)
+     - -1.948 (scan_out, flow SDC)
+     -
+     - +0.050 (fast, after the tree)
+     - 16,208 markers, then about 1,100
+     -
+     - 456,991 after the tree
+   * - r11_channel_final
+     - d315f51
+     - tqa_channel
+     - GDS, sign-off (FAIL on one hold endpoint, pending)
+     - +0.106
+     - 0.000
+     - -0.018 (fast, 1 endpoint)
+     - 0
+     - 0 (KLayout deck)
+     - 360,441
+   * - r12_top_third_route
+     - d5fe295
+     - dwarka_tqa
+     - global route to 1 overflow, failed in its legalisation
+     - -1.936 (scan_out, flow SDC)
+     -
+     - +0.047 (fast, after the tree)
+     - 1 after 50 rounds
+     -
+     - 453,807 after the tree
