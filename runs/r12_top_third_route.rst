@@ -43,6 +43,25 @@ run, not yet tried: place that repair's long-wire buffers where rows exist
 detours, for example by keeping the gap's logic near the vertical channel or
 by opening a column between each channel's SRAMs.
 
+Scan shift
+----------
+
 The scan shift ran on this run's netlist after the tree (written from
-``4_cts.odb``) with the routed channel of r11 in each partition; see the
-README for its result.
+``4_cts.odb``, with its clock and hold buffers) and the routed channel of r11
+in each partition, by ``tests/scan/run_shift.sh`` as ``make scan-shift`` runs
+it on final netlists. Every check passed::
+
+    SCAN PASS chain 0 flush: 12499 bits
+    SCAN PASS chain 1 flush: 2179 bits
+    SCAN PASS chain 2 flush: 720 bits
+    SCAN PASS chain 0 reset synchronizers held at 0: 12462 bits
+    SCAN PASS chain 1 reset synchronizers held at 0: 2142 bits
+    SCAN PASS chain 2 reset synchronizers held at 0: 683 bits
+    scan shift of dwarka_tqa: PASS
+
+The chains hold 12,398, 2,078 and 619 flops through the four channels and
+the top. The failing case on the same netlist, with two scan links of the
+top crossed, failed chains 0 and 1 and passed chain 2, as it must::
+
+    SCAN FAIL chain 0 flush: 6314 wrong and 0 unknown of 12499 bits, first at cycle 12398
+    SCAN FAIL chain 1 flush: 0 wrong and 2179 unknown of 2179 bits, first at cycle 2078

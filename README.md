@@ -40,7 +40,7 @@ from the current commit.
 | SRAM clock slew | 0.15 ns | under 0.15 ns on the final layout at every corner (clock-slew check), 0.076 ns after the tree | 0.049 ns after the tree | r11, r12 |
 | Clock trunks on Metal4/Metal5 at double width | every trunk | **13 of 285** trunk nets carry Metal2-3 wire past the report's allowance | 451 trunk nets on the rule, not routed | r11, r12 |
 | Flat timing across the levels | met | **fast hold -0.042 ns** at the same SRAM pin (own check, 24 ps worse than sign-off) | not run | r11 |
-| Scan shift through every chain | exact | | pass: 12,398 / 2,078 / 619 flops, R2 pattern included | r12 |
+| Scan shift through every chain | exact | | pass on the netlist after the tree with the routed channels: 12,398 / 2,078 / 619 flops, R2 pattern included | r12 |
 | Utilization at floorplan | 52% | 51.7% | | r11 |
 | Plain channels | under 40 um | 15.0 to 15.4 um | 15.0 to 30.2 um | r11, r12 |
 | DRC, LVS, antennas | clean | clean | no GDS yet | r11 |
