@@ -104,9 +104,9 @@ $(eval $(call backend_rules,tqa_channel))
 $(eval $(call backend_rules,dwarka_tqa))
 
 # CHANNEL ABSTRACT
-# The top reads the placed channel as a macro. Each Liberty view is written in
-# a session with one corner loaded, since with both the fast view takes the
-# slow clock-to-output.
+# The top's synthesis reads the placed channel's views for its ports. Each
+# Liberty view is written in a session with one corner loaded, since with both
+# the fast view takes the slow clock-to-output.
 $(BUILD)/tqa_channel/abstract.done: $(tqa_channel_RESULTS)/3_place.odb \
 		$(call sources,tqa_channel_abstract,flow/abstract.tcl flow/abstract_lef.py)
 	$(call orfs,tqa_channel) run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl ABSTRACT_STAGE=3_place \
@@ -222,13 +222,12 @@ test-xcheck:
 	grep -q "^XCHECK FAIL ro_valid = x" $(XCHECK_BAD)/check.log
 	@echo "test-xcheck: the unknown ro_valid was caught"
 
-
 # LAYOUT CHECKS
 # Each check reads a level's databases, netlist and parasitics or its
 # sign-off outputs, prints a line for each item and a last PASS or FAIL line,
-# and fails when it can't read what it needs. Clock slew and current density
-# read the sign-off's own export, parasitics and grid results, so they follow
-# a full sign-off run of the level.
+# and fails when it can't read what it needs. Clock slew, flat timing, IR
+# drop and current density read the sign-off's own export, parasitics and
+# grid results, so they follow a full sign-off run of the level.
 CHECKS := build/checks
 SIGNOFF_OUT ?= build/signoff
 LAYOUT_LEVELS := tqa_channel dwarka_tqa

@@ -10,13 +10,4 @@ set target [[[[$register findITerm D] getNet] getFirstOutput] getInst]
 puts "slow_sample_input: [$target getName] ([[$target getMaster] getName]) becomes sg13g2_dlygate4sd3_1"
 $target swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 
-# Cells without signal pins (fill, taps) stay out of the netlist.
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signals 0
-    foreach pin [$master getMTerms] { incr signals [expr {[$pin getSigType] ni {POWER GROUND}}] }
-    if {!$signals} { lappend physical [$master getName] }
-  }
-}
-write_verilog -remove_cells $physical $::env(CHECK_TARGET_NETLIST)
+source [file join [file dirname [info script]] logic_netlist.tcl]

@@ -26,13 +26,4 @@ foreach net [$block getNets] {
 puts "weak_trunk_driver: [$target getName] ([[$target getMaster] getName]) spans [ord::dbu_to_microns $longest] um"
 $target swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
 
-# Cells without signal pins (fill, taps) stay out of the netlist.
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    set signals 0
-    foreach pin [$master getMTerms] { incr signals [expr {[$pin getSigType] ni {POWER GROUND}}] }
-    if {!$signals} { lappend physical [$master getName] }
-  }
-}
-write_verilog -remove_cells $physical $::env(CHECK_TARGET_NETLIST)
+source [file join [file dirname [info script]] logic_netlist.tcl]
