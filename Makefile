@@ -1,5 +1,9 @@
 FLOW_HOME ?= /opt/orfs/flow
+# Thread counts are pinned per level, since the router's result depends on
+# them: four for the channel, eight for the top, whose detailed route is the
+# longest step.
 NUM_CORES ?= 4
+TOP_CORES ?= 8
 export TQA_ROOT := $(CURDIR)
 
 BUILD ?= build/flow
@@ -10,12 +14,14 @@ ORFS_RESULTS := results/ihp-sg13g2
 # The top is synthesized against the placed channel's views, which give only
 # its ports, and built from its floorplan on with the routed channel's views
 # and GDS.
+# The channel's release is the hold ECO's variant of its routed database.
 CHANNEL_BUILD := $(TQA_ROOT)/$(BUILD)/tqa_channel/$(ORFS_RESULTS)/tqa_channel/base
+CHANNEL_FINAL_BUILD := $(TQA_ROOT)/$(BUILD)/tqa_channel/$(ORFS_RESULTS)/tqa_channel/eco
 CHANNEL_PLACED_VIEWS := $(CHANNEL_BUILD)
-CHANNEL_VIEWS ?= $(CHANNEL_BUILD)/routed
-CHANNEL_GDS ?= $(CHANNEL_BUILD)/6_final.gds
+CHANNEL_VIEWS ?= $(CHANNEL_FINAL_BUILD)/routed
+CHANNEL_GDS ?= $(CHANNEL_FINAL_BUILD)/6_final.gds
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-	NUM_CORES=$(NUM_CORES) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
+	NUM_CORES=$(if $(filter dwarka_tqa,$(1)),$(TOP_CORES),$(NUM_CORES)) DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(BUILD)/$(1) \
 	CHANNEL_VIEWS=$(CHANNEL_VIEWS) CHANNEL_GDS=$(CHANNEL_GDS)
 
 # CONTENT STAMPS
@@ -25,7 +31,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 sources = $(shell flow/stamp.sh $(BUILD)/stamps/$(1) $(2))
 
 # Hooks of the stages after placement, which the floorplan does not read.
-BACKEND_HOOKS := %/pre_cts.tcl %/pre_global_route.tcl
+BACKEND_HOOKS := %/pre_cts.tcl %/pre_global_route.tcl %/eco_hold.tcl
 
 FLOW_COMMON := flow/common.mk flow/grade.tcl flow/tracks.tcl flow/fastroute.tcl \
 	flow/rows.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/global_connect.tcl
@@ -68,7 +74,11 @@ place-check-$(1): $$($(1)_RESULTS)/3_place.odb
 endef
 
 $(eval $(call level_rules,tqa_channel,))
-$(eval $(call level_rules,dwarka_tqa,$(BUILD)/tqa_channel/abstract.done,$(BUILD)/tqa_channel/abstract_routed.done))
+# The top is built again from its floorplan when the routed channel's LEF
+# changes in content. New timing views alone, such as a hold ECO inside the
+# channel gives, are judged by the top's sign-off without a new layout.
+$(eval $(call level_rules,dwarka_tqa,$(BUILD)/tqa_channel/abstract.done,\
+	$$(call sources,dwarka_tqa_channel_lef,$$(wildcard $(CHANNEL_VIEWS)/tqa_channel.lef)) | $(BUILD)/tqa_channel/abstract_routed.done))
 
 # STAGES AFTER PLACEMENT
 # These stages read the level's backend.mk, which adds their settings to
@@ -89,7 +99,7 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_route.odb
 	$$(call orfs_backend,$(1)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb $(2)
 	$$(call orfs_backend,$(1)) do-gds
 
 .PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1)
@@ -101,7 +111,40 @@ gds-$(1): $$($(1)_RESULTS)/6_final.gds
 endef
 
 $(eval $(call backend_rules,tqa_channel))
-$(eval $(call backend_rules,dwarka_tqa))
+$(eval $(call backend_rules,dwarka_tqa,$(CHANNEL_GDS)))
+
+# CHANNEL HOLD ECO
+# Hold on the routed channel is repaired against sign-off's own extraction of
+# the base layout, in the flow variant "eco" (flow/tqa_channel/eco_hold.tcl).
+# Its final database and GDS are the channel's release, and give the views
+# and the GDS that the top places.
+tqa_channel_ECO := $(BUILD)/tqa_channel/$(ORFS_RESULTS)/tqa_channel/eco
+tqa_channel_FINAL := $(tqa_channel_ECO)
+dwarka_tqa_FINAL = $(dwarka_tqa_RESULTS)
+CHANNEL_BASE_SIGNOFF := build/signoff/tqa_channel_base
+
+$(BUILD)/tqa_channel/base_parasitics.done: $(tqa_channel_RESULTS)/6_final.odb $(tqa_channel_RESULTS)/6_final.gds
+	signoff run signoff/tqa_channel.toml --only parasitics -D FINAL=$(tqa_channel_RESULTS) \
+		--out $(CHANNEL_BASE_SIGNOFF) -j 4
+	touch $@
+
+$(tqa_channel_ECO)/5_1_grt.odb: $(BUILD)/tqa_channel/base_parasitics.done \
+		$(call sources,tqa_channel_eco,flow/tqa_channel/eco_hold.tcl)
+	mkdir -p $(tqa_channel_ECO)
+	$(call orfs_backend,tqa_channel) FLOW_VARIANT=eco run RUN_SCRIPT=$(TQA_ROOT)/flow/tqa_channel/eco_hold.tcl \
+		RUN_LOG_NAME_STEM=5_0_eco ECO_SPEF_DIR=$(TQA_ROOT)/$(CHANNEL_BASE_SIGNOFF)/parasitics
+
+$(tqa_channel_ECO)/5_route.odb: $(tqa_channel_ECO)/5_1_grt.odb
+	$(call orfs_backend,tqa_channel) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(tqa_channel_ECO)/6_final.odb: $(tqa_channel_ECO)/5_route.odb
+	$(call orfs_backend,tqa_channel) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(tqa_channel_ECO)/6_final.gds: $(tqa_channel_ECO)/6_final.odb
+	$(call orfs_backend,tqa_channel) FLOW_VARIANT=eco do-gds
+
+.PHONY: eco-tqa_channel
+eco-tqa_channel: $(tqa_channel_ECO)/6_final.gds
 
 # CHANNEL ABSTRACT
 # The top's synthesis reads the placed channel's views for its ports. Each
@@ -118,16 +161,16 @@ $(BUILD)/tqa_channel/abstract.done: $(tqa_channel_RESULTS)/3_place.odb \
 	touch $@
 
 # ROUTED CHANNEL ABSTRACT
-# The same views from the routed database and its extracted parasitics, in
-# the results' routed folder.
-$(BUILD)/tqa_channel/abstract_routed.done: $(tqa_channel_RESULTS)/6_final.odb $(tqa_channel_RESULTS)/6_final.gds \
+# The same views from the channel's released database and its extracted
+# parasitics, in that variant's routed folder.
+$(BUILD)/tqa_channel/abstract_routed.done: $(tqa_channel_FINAL)/6_final.odb $(tqa_channel_FINAL)/6_final.gds \
 		$(call sources,tqa_channel_abstract_routed,flow/abstract.tcl flow/abstract_lef.py)
-	$(call orfs_backend,tqa_channel) run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl ABSTRACT_STAGE=6_final \
-		CORNERS=slow RUN_LOG_NAME_STEM=abstract_routed_slow
-	$(call orfs_backend,tqa_channel) run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl ABSTRACT_STAGE=6_final \
-		CORNERS=typ RUN_LOG_NAME_STEM=abstract_routed_typ
-	$(call orfs_backend,tqa_channel) run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl ABSTRACT_STAGE=6_final \
-		CORNERS=fast RUN_LOG_NAME_STEM=abstract_routed_fast
+	$(call orfs_backend,tqa_channel) FLOW_VARIANT=eco run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl \
+		ABSTRACT_STAGE=6_final CORNERS=slow RUN_LOG_NAME_STEM=abstract_routed_slow
+	$(call orfs_backend,tqa_channel) FLOW_VARIANT=eco run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl \
+		ABSTRACT_STAGE=6_final CORNERS=typ RUN_LOG_NAME_STEM=abstract_routed_typ
+	$(call orfs_backend,tqa_channel) FLOW_VARIANT=eco run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl \
+		ABSTRACT_STAGE=6_final CORNERS=fast RUN_LOG_NAME_STEM=abstract_routed_fast
 	touch $@
 
 .PHONY: abstract-routed-tqa_channel
@@ -197,8 +240,8 @@ ci-early-dwarka_tqa: $(dwarka_tqa_RESULTS)/1_synth.odb
 # doc/layout_LEVEL.png are committed; this remakes them from the routed
 # channel and the placed top.
 .PHONY: pictures
-pictures: final-tqa_channel place-dwarka_tqa
-	PICTURE_ODB=$(tqa_channel_RESULTS)/6_final.odb PICTURE_PNG=doc/layout_tqa_channel.png \
+pictures: $(tqa_channel_FINAL)/6_final.odb place-dwarka_tqa
+	PICTURE_ODB=$(tqa_channel_FINAL)/6_final.odb PICTURE_PNG=doc/layout_tqa_channel.png \
 		openroad -python -exit scripts/layout_picture.py
 	PICTURE_ODB=$(dwarka_tqa_RESULTS)/3_place.odb PICTURE_PNG=doc/layout_dwarka_tqa.png \
 		openroad -python -exit scripts/layout_picture.py
@@ -247,7 +290,7 @@ layout-checks-$(1): check-clock-trunks-$(1) check-clock-slew-$(1) check-flat-tim
 	check-hold-area-$(1) check-ir-drop-$(1) check-current-density-$(1) check-channels-$(1)
 
 check-clock-trunks-$(1):
-	openroad -python -no_splash -exit scripts/checks/clock_trunks.py $$($(1)_RESULTS)/6_final.odb
+	openroad -python -no_splash -exit scripts/checks/clock_trunks.py $$($(1)_FINAL)/6_final.odb
 
 check-clock-slew-$(1):
 	CHECK_LEVEL=$(1) CHECK_SIGNOFF=$(SIGNOFF_OUT)/$(1) $(call block_views,$(1)) \
@@ -259,7 +302,7 @@ check-flat-timing-$(1):
 		$(call flat_channel,$(1)) sta -no_init -exit scripts/checks/flat_timing.tcl
 
 check-hold-area-$(1):
-	openroad -python -no_splash -exit scripts/checks/hold_area.py $$($(1)_RESULTS)/6_final.odb
+	openroad -python -no_splash -exit scripts/checks/hold_area.py $$($(1)_FINAL)/6_final.odb
 
 check-ir-drop-$(1):
 	python3 scripts/checks/ir_drop.py signoff/$(1).limits.toml $(SIGNOFF_OUT)/$(1)/ir
@@ -286,7 +329,7 @@ test-layout-checks: test-check-clock-trunks test-check-clock-slew test-check-fla
 test-check-clock-trunks:
 	rm -rf $(CHECKS)/clock_trunks && mkdir -p $(CHECKS)/clock_trunks
 	openroad -python -no_splash -exit tests/checks/drop_trunk_rule.py \
-		$(tqa_channel_RESULTS)/6_final.odb $(CHECKS)/clock_trunks/6_final.odb
+		$(tqa_channel_FINAL)/6_final.odb $(CHECKS)/clock_trunks/6_final.odb
 	! openroad -python -no_splash -exit scripts/checks/clock_trunks.py $(CHECKS)/clock_trunks/6_final.odb \
 		> $(CHECKS)/clock_trunks/check.log 2>&1
 	grep -q "^FAIL clk_core: .*; no rule; lacks a rule of 0.40 um width and 0.42 um spacing" \
@@ -309,10 +352,10 @@ test-check-clock-slew:
 # A delay cell in front of the sample register u_input/out_samples[50].
 test-check-flat-timing:
 	rm -rf $(CHECKS)/flat_timing && mkdir -p $(CHECKS)/flat_timing
-	CHECK_SOURCE_ODB=$(tqa_channel_RESULTS)/6_final.odb CHECK_TARGET_NETLIST=$(CHECKS)/flat_timing/6_final.v \
+	CHECK_SOURCE_ODB=$(tqa_channel_FINAL)/6_final.odb CHECK_TARGET_NETLIST=$(CHECKS)/flat_timing/6_final.v \
 		openroad -no_splash -exit tests/checks/slow_sample_input.tcl
 	! CHECK_LEVEL=tqa_channel CHECK_NETLIST=$(CHECKS)/flat_timing/6_final.v \
-		CHECK_SPEF=$(tqa_channel_RESULTS)/6_final.spef sta -no_init -exit scripts/checks/flat_timing.tcl \
+		CHECK_SPEF=$(tqa_channel_FINAL)/6_final.spef sta -no_init -exit scripts/checks/flat_timing.tcl \
 		> $(CHECKS)/flat_timing/check.log 2>&1
 	grep -q '^FAIL slow func setup: WNS -.* at u_input/out_samples\[50\]' $(CHECKS)/flat_timing/check.log
 	@echo "test-check-flat-timing: the negative setup slack was caught"
@@ -321,7 +364,7 @@ test-check-flat-timing:
 test-check-hold-area:
 	rm -rf $(CHECKS)/hold_area && mkdir -p $(CHECKS)/hold_area
 	openroad -python -no_splash -exit tests/checks/add_hold_cells.py \
-		$(tqa_channel_RESULTS)/6_final.odb $(CHECKS)/hold_area/6_final.odb
+		$(tqa_channel_FINAL)/6_final.odb $(CHECKS)/hold_area/6_final.odb
 	! openroad -python -no_splash -exit scripts/checks/hold_area.py $(CHECKS)/hold_area/6_final.odb \
 		> $(CHECKS)/hold_area/check.log 2>&1
 	grep -q "^hold_area tqa_channel: FAIL, .* of hold cells is" $(CHECKS)/hold_area/check.log
@@ -370,7 +413,7 @@ OWN_CHECKS := layout-checks-tqa_channel layout-checks-dwarka_tqa scan-shift xche
 	test-layout-checks test-scan-shift test-xcheck
 
 .PHONY: signoff
-signoff: gds-tqa_channel abstract-routed-tqa_channel gds-dwarka_tqa
+signoff: eco-tqa_channel abstract-routed-tqa_channel gds-dwarka_tqa
 	status=0; \
 	signoff run signoff/tqa_channel.toml --out $(SIGNOFF_OUT)/tqa_channel -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/dwarka_tqa.toml --out $(SIGNOFF_OUT)/dwarka_tqa -j $(SIGNOFF_JOBS) || status=1; \
@@ -383,7 +426,7 @@ signoff: gds-tqa_channel abstract-routed-tqa_channel gds-dwarka_tqa
 tqa_channel_REPORTS := $(BUILD)/tqa_channel/reports/ihp-sg13g2/tqa_channel/base
 dwarka_tqa_REPORTS := $(BUILD)/dwarka_tqa/reports/ihp-sg13g2/dwarka_tqa/base
 SCAN_INPUTS = $(dwarka_tqa_RESULTS)/6_final.v $(dwarka_tqa_REPORTS)/scan_chains.txt \
-	$(tqa_channel_RESULTS)/6_final.v $(tqa_channel_REPORTS)/scan_chains.txt
+	$(tqa_channel_FINAL)/6_final.v $(tqa_channel_REPORTS)/scan_chains.txt
 SCAN := build/scan
 SCAN_CROSSED := $(SCAN)/crossed
 

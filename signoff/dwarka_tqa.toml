@@ -16,7 +16,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 # The channel as its routed abstract and GDS.
 [vars]
 RESULTS = "build/flow/dwarka_tqa/results/ihp-sg13g2/dwarka_tqa/base"
-BLOCK = "build/flow/tqa_channel/results/ihp-sg13g2/tqa_channel/base"
+BLOCK = "build/flow/tqa_channel/results/ihp-sg13g2/tqa_channel/eco"
 
 [files]
 synth = "$RESULTS/1_2_yosys.v"

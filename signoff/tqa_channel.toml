@@ -15,11 +15,13 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [vars]
 RESULTS = "build/flow/tqa_channel/results/ihp-sg13g2/tqa_channel/base"
+# The released layout is the hold ECO's variant of the routed channel.
+FINAL = "build/flow/tqa_channel/results/ihp-sg13g2/tqa_channel/eco"
 
 [files]
 synth = "$RESULTS/1_2_yosys.v"
-odb = "$RESULTS/6_final.odb"
-gds = "$RESULTS/6_final.gds"
+odb = "$FINAL/6_final.odb"
+gds = "$FINAL/6_final.gds"
 
 # SCAN
 # Scan flops replace plain flops at the floorplan and the chains are stitched

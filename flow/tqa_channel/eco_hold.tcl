@@ -1,0 +1,117 @@
+# HOLD ECO ON THE ROUTED CHANNEL
+# Runs in the flow variant "eco" on the base variant's routed database, with
+# the parasitics that sign-off extracted from it (ECO_SPEF_DIR, one SPEF a
+# corner). Hold is repaired against those parasitics to a margin of 0.03 ns,
+# since the flat timing of the channel read hold 24 ps worse than sign-off on
+# the same extraction (run r11). Only new and resized cells move. The result
+# is written as this variant's 5_1_grt.odb, from which the flow's detailed
+# route, fill, final report and GDS steps go on.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/6_final.odb ../base/6_final.sdc
+
+foreach corner {slow fast} {
+  set spef [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
+  if {[llength $spef] != 1} {
+    error "eco_hold.tcl: not one sign-off extraction for $corner in $::env(ECO_SPEF_DIR)"
+  }
+  read_spef -corner $corner [lindex $spef 0]
+}
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+set block [ord::get_db_block]
+proc tqa_cells {block} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  return $cells
+}
+
+proc tqa_report_worst {} {
+  foreach {delay scene} {min fast min slow max slow} {
+    set worst {}
+    foreach path [find_timing_paths -path_delay $delay -scene $scene -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set end [get_full_name [get_property $path endpoint]]
+      }
+    }
+    puts [format "eco_hold.tcl: worst %s at %s: %.3f ns at %s" $delay $scene $worst $end]
+  }
+}
+puts "eco_hold.tcl: slack before the ECO"
+tqa_report_worst
+report_checks -path_delay min -scene fast -group_path_count 40 -slack_max 0.03 -format end
+
+remove_fillers
+set before [tqa_cells $block]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+repair_timing -hold -hold_margin 0.03 -setup_margin 0 \
+  -match_cell_footprint -verbose
+
+# New and resized cells are the ones the legaliser may move.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+puts "eco_hold.tcl: [llength $changed] new or resized cells"
+if {[llength $changed] == 0} {
+  error "eco_hold.tcl: the repair changed no cell"
+}
+detailed_placement
+# Only the cells locked here are released; the SRAMs keep their own status.
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# ROUTING AGAIN
+# Rerouting only the new cells' nets left 40 clock nets open in sign-off's
+# extraction: the detailed router's repairs around them rerouted trunks
+# under their rule. So every signal wire is removed and the channel is
+# routed globally again with the flow's settings; the flow's own detailed
+# route, fill and final steps follow in this variant. Placement stays as
+# the base flow left it, but for the new cells.
+set nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr nets
+  }
+}
+puts "eco_hold.tcl: wires of $nets nets removed"
+source $::env(FASTROUTE_TCL)
+source $::env(TQA_ROOT)/flow/pre_global_route.tcl
+set route_args {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}
+if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
+  set route_args $::env(GLOBAL_ROUTE_ARGS)
+}
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$route_args
+
+puts "eco_hold.tcl: slack after the ECO at global route"
+estimate_parasitics -global_routing
+tqa_report_worst
+
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
