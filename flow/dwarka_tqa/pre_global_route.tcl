@@ -7,25 +7,6 @@ source $::env(TQA_ROOT)/flow/pre_global_route.tcl
 # global router; the first top run overflowed vertically there at 70%.
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# NO VERTICAL ROUTES ACROSS THE CHANNELS
-# The channels' abstracts leave a few Metal4 tracks free between their own
-# shapes. The router sent vertical routes over them, overflowed there by
-# 1,400 gcells (third and fourth top runs), and took 50 to 100 rounds, and
-# restarts after dropping the trunks' rule on six clock nets, to move them
-# round u_ch3 through the vertical channel. Inside each channel, 10 um clear
-# of its pin edges, Metal4 is given no capacity, so those routes take the
-# vertical channel from the start. Metal5 keeps its tracks across.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "tqa_channel"} continue
-  set box [$inst getBBox]
-  set region [list [expr {double([$box xMin]) / $dbu + 10.0}] [expr {double([$box yMin]) / $dbu + 10.0}] \
-    [expr {double([$box xMax]) / $dbu - 10.0}] [expr {double([$box yMax]) / $dbu - 10.0}]]
-  set_global_routing_region_adjustment $region -layer Metal4 -adjustment 1.0
-  puts "pre_global_route.tcl: no Metal4 capacity over [$inst getName] inside $region"
-}
-
 # REPEATERS OVER THE CHANNELS
 # The repair after global routing puts long-wire buffers on the nets' routes,
 # which at the top run over the channels and the notch. The legaliser
