@@ -149,3 +149,13 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      - 1 after 50 rounds
      -
      - 453,807 after the tree
+   * - r13_channel_hold_eco
+     - f900af8
+     - tqa_channel
+     - hold ECO, GDS, sign-off (PASS)
+     - +0.157
+     - 0.000
+     - +0.001 (fast)
+     - 0
+     - 0 (KLayout deck)
+     - 360,926
