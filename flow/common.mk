@@ -3,8 +3,10 @@ export PLATFORM = ihp-sg13g2
 KIT_LIBS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 
-# Timing uses the kit's own Liberty, the same files sign-off reads. Each
-# corner is picked by its name, as the kit's files end.
+# Timing uses the kit's own Liberty (standard cells at revision 0.1.4).
+# Sign-off's timing reads the flow platform's copy of the standard cells
+# (0.1.3), whose tables differ: one channel hold path read 38 ps apart (run
+# r13). Each corner is picked by its name, as the kit's files end.
 SLOW_CORNER = slow_1p08V_125C
 TYP_CORNER = typ_1p20V_25C
 FAST_CORNER = fast_1p32V_m40C
