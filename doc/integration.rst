@@ -72,9 +72,12 @@ Hand-off views
 
 ``make gds-dwarka_tqa`` builds each level from its sources to GDS, and
 ``make signoff`` then runs the sign-off command and the project's own checks
-at both levels. The channel's routed views (LEF, one Liberty file per corner
-written in a session of its own, netlist, SPEF) are written to the channel's
-results under ``routed``. The channel's LEF obstructs Metal1 to Metal3 whole
+at both levels. The channel's release is the flow variant ``eco`` of its
+routed database, in which a hold ECO against sign-off's own extraction has
+been made (``make eco-tqa_channel``); its views (LEF, one Liberty file per
+corner written in a session of its own, netlist, SPEF) are written to that
+variant's results under ``routed``, and its GDS is the one that the top
+places four times. The channel's LEF obstructs Metal1 to Metal3 whole
 and Metal4 and Metal5 by the channel's own shapes, so the top routes over
 the channels on their free upper tracks; the top's wires there are not part
 of the channel's timing views. The top's own hand-off views (abstract LEF and
