@@ -176,6 +176,23 @@ $(BUILD)/tqa_channel/abstract_routed.done: $(tqa_channel_FINAL)/6_final.odb $(tq
 .PHONY: abstract-routed-tqa_channel
 abstract-routed-tqa_channel: $(BUILD)/tqa_channel/abstract_routed.done
 
+# TOP HAND-OFF VIEWS
+# The chip's views of the top, written as the channel's are: LEF and one
+# Liberty file per corner, each in a session of its own, in the top's
+# results under routed.
+$(BUILD)/dwarka_tqa/abstract_routed.done: $(dwarka_tqa_FINAL)/6_final.odb \
+		$(call sources,dwarka_tqa_abstract_routed,flow/abstract.tcl flow/abstract_lef.py)
+	$(call orfs_backend,dwarka_tqa) run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl \
+		ABSTRACT_STAGE=6_final CORNERS=slow RUN_LOG_NAME_STEM=abstract_routed_slow
+	$(call orfs_backend,dwarka_tqa) run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl \
+		ABSTRACT_STAGE=6_final CORNERS=typ RUN_LOG_NAME_STEM=abstract_routed_typ
+	$(call orfs_backend,dwarka_tqa) run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl \
+		ABSTRACT_STAGE=6_final CORNERS=fast RUN_LOG_NAME_STEM=abstract_routed_fast
+	touch $@
+
+.PHONY: views-dwarka_tqa
+views-dwarka_tqa: $(BUILD)/dwarka_tqa/abstract_routed.done
+
 # STAGES OF BOTH LEVELS
 .PHONY: synth floorplan place place-check
 synth: synth-tqa_channel synth-dwarka_tqa
@@ -413,7 +430,7 @@ OWN_CHECKS := layout-checks-tqa_channel layout-checks-dwarka_tqa scan-shift xche
 	test-layout-checks test-scan-shift test-xcheck
 
 .PHONY: signoff
-signoff: eco-tqa_channel abstract-routed-tqa_channel gds-dwarka_tqa
+signoff: eco-tqa_channel abstract-routed-tqa_channel gds-dwarka_tqa views-dwarka_tqa
 	status=0; \
 	signoff run signoff/tqa_channel.toml --out $(SIGNOFF_OUT)/tqa_channel -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/dwarka_tqa.toml --out $(SIGNOFF_OUT)/dwarka_tqa -j $(SIGNOFF_JOBS) || status=1; \

@@ -33,16 +33,17 @@ if {$stage eq "6_final"} {
 # One corner a session, because with both loaded the fast view takes the slow
 # clock-to-output.
 set corner $::env(CORNERS)
+set design $::env(DESIGN_NAME)
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -scene $corner -library_name tqa_channel_$corner -cell_name tqa_channel \
-  $views/tqa_channel_$corner.lib
+write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design \
+  $views/${design}_$corner.lib
 
 # PHYSICAL VIEW
 # The top routes over the channel on its free Metal4 and Metal5 tracks, so
 # the LEF obstructs those layers with the channel's own shapes, bloated by a
 # minimum width and merged. Metal1 to Metal3 stay whole obstructions.
-write_abstract_lef -bloat_occupied_layers $views/tqa_channel_occupied.lef
-write_abstract_lef -bloat_factor 1 $views/tqa_channel_shapes.lef
-puts [exec python3 $::env(TQA_ROOT)/flow/abstract_lef.py $views/tqa_channel_occupied.lef \
-  $views/tqa_channel_shapes.lef $views/tqa_channel.lef]
-file delete $views/tqa_channel_occupied.lef $views/tqa_channel_shapes.lef
+write_abstract_lef -bloat_occupied_layers $views/${design}_occupied.lef
+write_abstract_lef -bloat_factor 1 $views/${design}_shapes.lef
+puts [exec python3 $::env(TQA_ROOT)/flow/abstract_lef.py $views/${design}_occupied.lef \
+  $views/${design}_shapes.lef $views/$design.lef]
+file delete $views/${design}_occupied.lef $views/${design}_shapes.lef
