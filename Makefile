@@ -12,8 +12,8 @@ ORFS_RESULTS := results/ihp-sg13g2
 # ORFS runs from the project's root, so that every SDC finds flow/grade.tcl
 # and the kit's sdc.tcl by the same paths as sign-off.
 # The top is synthesized against the placed channel's views, which give only
-# its ports, and built from its floorplan on with the routed channel's views
-# and GDS.
+# its ports, and built from its synthesized database on with the routed
+# channel's views and GDS.
 # The channel's release is the hold ECO's variant of its routed database.
 CHANNEL_BUILD := $(TQA_ROOT)/$(BUILD)/tqa_channel/$(ORFS_RESULTS)/tqa_channel/base
 CHANNEL_FINAL_BUILD := $(TQA_ROOT)/$(BUILD)/tqa_channel/$(ORFS_RESULTS)/tqa_channel/eco
@@ -46,11 +46,15 @@ $(1)_RTL = $$(shell flow/rtl_files.py $(1))
 $$($(1)_RESULTS)/1_2_yosys.v: $$(call sources,$(1)_synth,$$($(1)_RTL) flow/common.mk flow/$(1)/config.mk) $(2)
 	$$(call orfs,$(1)) CHANNEL_VIEWS=$(CHANNEL_PLACED_VIEWS) do-yosys-canonicalize do-yosys
 
-$$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_2_yosys.v $$(call sources,$(1)_sdc,constraints/$(1).flow.sdc constraints/$(1).func.sdc flow/grade.tcl)
+# The synthesized database holds the partition's LEF as its master, which
+# every later stage keeps, so the top's is made with the routed channel's
+# views (the fourth top run was routed against the placed channel's LEF and
+# shorted to the channel's own wires).
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_RESULTS)/1_2_yosys.v $$(call sources,$(1)_sdc,constraints/$(1).flow.sdc constraints/$(1).func.sdc flow/grade.tcl) $(3)
 	cp constraints/$(1).flow.sdc $$($(1)_RESULTS)/1_2_yosys.sdc
-	$$(call orfs,$(1)) CHANNEL_VIEWS=$(CHANNEL_PLACED_VIEWS) do-1_synth
+	$$(call orfs,$(1)) CHANNEL_VIEWS=$(if $(3),$(CHANNEL_VIEWS),$(CHANNEL_PLACED_VIEWS)) do-1_synth
 
-$(BUILD)/$(1)/floorplan.mk: $$($(1)_RESULTS)/1_synth.odb $$(call sources,$(1)_size,flow/$(1)/size.tcl) $(3)
+$(BUILD)/$(1)/floorplan.mk: $$($(1)_RESULTS)/1_synth.odb $$(call sources,$(1)_size,flow/$(1)/size.tcl)
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(TQA_ROOT)/flow/$(1)/size.tcl
 
 $$($(1)_RESULTS)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.mk \
@@ -74,8 +78,8 @@ place-check-$(1): $$($(1)_RESULTS)/3_place.odb
 endef
 
 $(eval $(call level_rules,tqa_channel,))
-# The top is built again from its floorplan when the routed channel's LEF
-# changes in content. New timing views alone, such as a hold ECO inside the
+# The top is built again from its synthesized database when the routed
+# channel's LEF changes in content. New timing views alone, such as a hold ECO inside the
 # channel gives, are judged by the top's sign-off without a new layout.
 $(eval $(call level_rules,dwarka_tqa,$(BUILD)/tqa_channel/abstract.done,\
 	$$(call sources,dwarka_tqa_channel_lef,$$(wildcard $(CHANNEL_VIEWS)/tqa_channel.lef)) | $(BUILD)/tqa_channel/abstract_routed.done))
@@ -254,13 +258,13 @@ ci-early-dwarka_tqa: $(dwarka_tqa_RESULTS)/1_synth.odb
 	signoff run signoff/dwarka_tqa.toml --early $(dwarka_tqa_RESULTS)/1_2_yosys.v --out $(CI)/dwarka_tqa.early -j 4
 
 # LAYOUT PICTURES
-# doc/layout_LEVEL.png are committed; this remakes them from the routed
-# channel and the placed top.
+# doc/layout_LEVEL.png are committed; this remakes them from the final
+# layouts of both levels.
 .PHONY: pictures
-pictures: $(tqa_channel_FINAL)/6_final.odb place-dwarka_tqa
+pictures: $(tqa_channel_FINAL)/6_final.odb $(dwarka_tqa_FINAL)/6_final.odb
 	PICTURE_ODB=$(tqa_channel_FINAL)/6_final.odb PICTURE_PNG=doc/layout_tqa_channel.png \
 		openroad -python -exit scripts/layout_picture.py
-	PICTURE_ODB=$(dwarka_tqa_RESULTS)/3_place.odb PICTURE_PNG=doc/layout_dwarka_tqa.png \
+	PICTURE_ODB=$(dwarka_tqa_FINAL)/6_final.odb PICTURE_PNG=doc/layout_dwarka_tqa.png \
 		openroad -python -exit scripts/layout_picture.py
 
 # FOUR-STATE CHECK
