@@ -159,3 +159,13 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      - 0
      - 0 (KLayout deck)
      - 360,926
+   * - r14_top_first_route
+     - b2bcc65 (tree of d5fe295, r11 channel)
+     - dwarka_tqa
+     - detailed route, GDS, sign-off (FAIL)
+     - -3.596
+     - see record
+     - -0.044 (fast, 3 endpoints)
+     - 0 (global), 0 router markers
+     - see record
+     - 469,015
