@@ -254,7 +254,7 @@ ci-function-dwarka_tqa:
 ci-early-tqa_channel: place-check-tqa_channel
 	signoff run signoff/tqa_channel.toml --early $(tqa_channel_RESULTS)/3_place.odb --out $(CI)/tqa_channel.early -j 4
 
-ci-early-dwarka_tqa: $(dwarka_tqa_RESULTS)/1_synth.odb
+ci-early-dwarka_tqa: $(dwarka_tqa_RESULTS)/1_2_yosys.v
 	signoff run signoff/dwarka_tqa.toml --early $(dwarka_tqa_RESULTS)/1_2_yosys.v --out $(CI)/dwarka_tqa.early -j 4
 
 # LAYOUT PICTURES
