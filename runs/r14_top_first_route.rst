@@ -48,7 +48,7 @@ constrained, exceptions, sdc, routing, ir, rtl, mutants. Failed::
     FAIL  clocks  clock-pin slew 898 ps (typical) at u_log/rd_data[14];
                   port skew of clk_ring in shift 1.341 ns (at most 1.2)
 
-DRC had not finished after 80 minutes when this record was written; its result is at the end of this record.
+The run did not end: its DRC step was still going after two hours, when the session had to stop, so the run printed no verdict line. The failures above are the checks that had finished.
 
 Causes, read from the reports:
 
@@ -114,5 +114,7 @@ Runs begun on the r13 views
 DRC
 ---
 
-Not finished when this record was written (the run was still in its DRC
-step after 80 minutes).
+Not judged: the KLayout deck ran for over two hours on the top's GDS
+(4 channel copies and the top, 5.9 mm2) and was ended by the stop. The next
+top run should first be judged without DRC (``--only``), as the flow's notes
+advise for a top, and DRC given its own run.

@@ -19,7 +19,7 @@ which also draws the channel of r13 in doc/layout_tqa_channel.png).
 
 The design is **not signed off**. The channel partition is: its sign-off
 run on the hold ECO's layout (r13_channel_hold_eco) says SIGNOFF PASS, with
-every check passed, DRC and LVS among them. The top is not: it was routed to GDS for the first time (r14_top_first_route), with the r11 channel inside, and its sign-off run fails. The top was placed and routed against the placed channel's LEF, so its wires short to the channel's own (lvs: 42 shorts); that fault is fixed in the flow and the top must be built again. Its timing misses come from routes and clock nets that go round `u_ch3` from the logic gap (see what is open).
+every check passed, DRC and LVS among them. The top is not: it was routed to GDS for the first time (r14_top_first_route), with the r11 channel inside, and its sign-off run fails on the checks that finished (its DRC did not). The top was placed and routed against the placed channel's LEF, so its wires short to the channel's own (lvs: 42 shorts); that fault is fixed in the flow and the top must be built again. Its timing misses come from routes and clock nets that go round `u_ch3` from the logic gap (see what is open).
 Channel figures come from commit f900af8 (run r13), top figures from
 b2bcc65 with the tree of d5fe295 (run r14), bench figures from the current commit.
 
@@ -39,7 +39,7 @@ b2bcc65 with the tree of d5fe295 (run r14), bench figures from the current commi
 | Scan shift through every chain | exact | | pass on the final netlist with the r11 channels: 12,398 / 2,078 / 619 flops, R2 pattern included | r14 |
 | Utilization at floorplan | 52% | 51.7% | | r11 |
 | Plain channels | under 40 um | 15.0 to 15.4 um | 15.0 to 30.2 um | r11, r12 |
-| DRC, LVS, antennas | clean | clean | **LVS fails** (42 shorts); antennas pass; DRC see r14 | r13, r14 |
+| DRC, LVS, antennas | clean | clean | **LVS fails** (42 shorts); antennas pass; DRC not judged (its run did not finish) | r13, r14 |
 | Bench on RTL | all runs pass | 12 of 12 | 12 of 12 | `make ci` |
 | Coverage | 90% lines and branches | 99.2% and 98.0% | 99.5% and 98.4% | `make ci` |
 | Mutants | 26 of 30, 14 of 20 | 28 and 16 | 30 and 20 | `make ci` |
@@ -71,8 +71,11 @@ What is open, with its cause:
   channel's routed wires, so the top's wires short to them (sign-off lvs: 42
   shorts and 522 wires touching the channel's Metal2 and Metal4; macros: the
   LEF differs). The flow now makes the top's database with the routed
-  channel's views (commit 1955ac5); the run on them (r15) was started at
-  the end of this release and has no result here.
+  channel's views (commit 1955ac5). A run on them was started at the end of
+  this release and was ended by the stop in its first global route: with
+  the channel's real Metal4 and Metal5 obstructions those layers have 16%
+  fewer tracks, the router dropped the trunk rule on eight clock nets, and
+  701 gcells still overflowed after 70 rounds. It wrote no result.
 * The top's timing: setup -3.6 ns, recovery -1.2 ns, 128 data pins and the
   clock pins of the gap over their slew limits (r14). The logic gap under
   `u_ch3` joins the spine only round `u_ch3`, through the vertical channel;
