@@ -79,8 +79,9 @@ endef
 
 $(eval $(call level_rules,tqa_channel,))
 # The top is built again from its synthesized database when the routed
-# channel's LEF changes in content. New timing views alone, such as a hold ECO inside the
-# channel gives, are judged by the top's sign-off without a new layout.
+# channel's LEF changes in content. New timing views alone, such as a hold
+# ECO inside the channel gives, are judged by the top's sign-off without a
+# new layout.
 $(eval $(call level_rules,dwarka_tqa,$(BUILD)/tqa_channel/abstract.done,\
 	$$(call sources,dwarka_tqa_channel_lef,$$(wildcard $(CHANNEL_VIEWS)/tqa_channel.lef)) | $(BUILD)/tqa_channel/abstract_routed.done))
 
@@ -150,18 +151,21 @@ $(tqa_channel_ECO)/6_final.gds: $(tqa_channel_ECO)/6_final.odb
 .PHONY: eco-tqa_channel
 eco-tqa_channel: $(tqa_channel_ECO)/6_final.gds
 
+# VIEWS OF A LEVEL
+# flow/abstract.tcl writes a level's LEF and its Liberty view for one corner
+# a session, slow, typical and fast in turn. Arguments: the ORFS command with
+# its variables, the database stage, and the logs' name stem.
+abstract_views = for corner in slow typ fast; do \
+	$(1) run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl ABSTRACT_STAGE=$(2) \
+		CORNERS=$$corner RUN_LOG_NAME_STEM=$(3)_$$corner || exit 1; done
+
 # CHANNEL ABSTRACT
 # The top's synthesis reads the placed channel's views for its ports. Each
 # Liberty view is written in a session with one corner loaded, since with both
 # the fast view takes the slow clock-to-output.
 $(BUILD)/tqa_channel/abstract.done: $(tqa_channel_RESULTS)/3_place.odb \
 		$(call sources,tqa_channel_abstract,flow/abstract.tcl flow/abstract_lef.py)
-	$(call orfs,tqa_channel) run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl ABSTRACT_STAGE=3_place \
-		CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow
-	$(call orfs,tqa_channel) run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl ABSTRACT_STAGE=3_place \
-		CORNERS=typ RUN_LOG_NAME_STEM=abstract_typ
-	$(call orfs,tqa_channel) run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl ABSTRACT_STAGE=3_place \
-		CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast
+	$(call abstract_views,$(call orfs,tqa_channel),3_place,abstract)
 	touch $@
 
 # ROUTED CHANNEL ABSTRACT
@@ -169,12 +173,7 @@ $(BUILD)/tqa_channel/abstract.done: $(tqa_channel_RESULTS)/3_place.odb \
 # parasitics, in that variant's routed folder.
 $(BUILD)/tqa_channel/abstract_routed.done: $(tqa_channel_FINAL)/6_final.odb $(tqa_channel_FINAL)/6_final.gds \
 		$(call sources,tqa_channel_abstract_routed,flow/abstract.tcl flow/abstract_lef.py)
-	$(call orfs_backend,tqa_channel) FLOW_VARIANT=eco run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl \
-		ABSTRACT_STAGE=6_final CORNERS=slow RUN_LOG_NAME_STEM=abstract_routed_slow
-	$(call orfs_backend,tqa_channel) FLOW_VARIANT=eco run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl \
-		ABSTRACT_STAGE=6_final CORNERS=typ RUN_LOG_NAME_STEM=abstract_routed_typ
-	$(call orfs_backend,tqa_channel) FLOW_VARIANT=eco run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl \
-		ABSTRACT_STAGE=6_final CORNERS=fast RUN_LOG_NAME_STEM=abstract_routed_fast
+	$(call abstract_views,$(call orfs_backend,tqa_channel) FLOW_VARIANT=eco,6_final,abstract_routed)
 	touch $@
 
 .PHONY: abstract-routed-tqa_channel
@@ -186,12 +185,7 @@ abstract-routed-tqa_channel: $(BUILD)/tqa_channel/abstract_routed.done
 # results under routed.
 $(BUILD)/dwarka_tqa/abstract_routed.done: $(dwarka_tqa_FINAL)/6_final.odb \
 		$(call sources,dwarka_tqa_abstract_routed,flow/abstract.tcl flow/abstract_lef.py)
-	$(call orfs_backend,dwarka_tqa) run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl \
-		ABSTRACT_STAGE=6_final CORNERS=slow RUN_LOG_NAME_STEM=abstract_routed_slow
-	$(call orfs_backend,dwarka_tqa) run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl \
-		ABSTRACT_STAGE=6_final CORNERS=typ RUN_LOG_NAME_STEM=abstract_routed_typ
-	$(call orfs_backend,dwarka_tqa) run RUN_SCRIPT=$(TQA_ROOT)/flow/abstract.tcl \
-		ABSTRACT_STAGE=6_final CORNERS=fast RUN_LOG_NAME_STEM=abstract_routed_fast
+	$(call abstract_views,$(call orfs_backend,dwarka_tqa),6_final,abstract_routed)
 	touch $@
 
 .PHONY: views-dwarka_tqa
