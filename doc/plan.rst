@@ -341,14 +341,14 @@ The channel is derived from that area:
 The top's bounding box is then two partition columns, the vertical channel and
 the margins wide (2 x 1,460.64 + 199.68 + 2 x 9.60 = 3,140.16 um), and three
 partition rows, the spine, the logic channel under ``u_ch3`` and the margins
-high (3 x 551.88 + 139.86 + 75.60 + 2 x 7.56 = 1,886.22 um). In the east
-column the top core takes the extra 45.36 um, so that its SRAMs stay one plain
+high (3 x 551.88 + 139.86 + 113.40 + 2 x 7.56 = 1,924.02 um). In the east
+column the top core takes the extra 83.16 um, so that its SRAMs stay one plain
 channel below ``u_ch1``.
 
 Floorplan
 ---------
 
-The top outline is an L in a bounding box of 3,140.16 x 1,886.22 um. The
+The top outline is an L in a bounding box of 3,140.16 x 1,924.02 um. The
 notch (1,470.24 x 559.44 um) at the northwest corner is left to the ADC capture
 block: it holds no cell, wire or strap, which the absence of rows, an
 obstruction on every routing layer and the grid script keep. A placement
@@ -374,15 +374,18 @@ South    ``u_ch2``, mirrored about Y, pins      top core: trigger log SRAMs alon
   carries channel 2's sample bus and every partition's outputs to the top core.
   The first trial global route sized it (r02): at 140 um it overflowed by
   11,918.
-* The gap between ``u_ch3`` and ``u_ch2`` (75.6 um) is a logic channel.
-  ``u_ch2`` is mirrored, so all its 214 pins face this gap. Its east 1,100 um
+* The gap between ``u_ch3`` and ``u_ch2`` (113.4 um) is a logic channel.
+  ``u_ch2`` is mirrored, so all its 214 pins face this gap. Its east 650 um
   hold rows fenced to channel 2's own top stages (the deskew stage and the
   top-side event skid buffer, with their repeaters), so channel 2's buses are
   registered there before they turn into the vertical channel. The west part
   has no rows, because open rows drew unrelated top logic along the whole gap.
   The trial global route sized it (4,423 overflows at 30.24 um in run
   r05_top_bus_channel, 183 at 75.6 um without rows, 3 with the fence in run
-  r08_top_logic_gap).
+  r08_top_logic_gap). With the routed channel's LEF, 75.6 um overflowed at
+  the gap's mouth, and the 1,100 um fence that it needed left channel 2's
+  event skid short of setup on ``clk_ro`` (run r15). At 113.4 um the fence
+  holds the same logic in 650 um and global routing ends clean (run r16).
 * The plain channel between ``u_ch1`` and the top core's SRAMs, with no top
   logic and no buses, is 30.24 um.
 * Trigger and readout pins are on the south edge, ring and test pins on the
@@ -421,7 +424,10 @@ Leaf clusters hold at most 8 sinks because of the library's fanout limit. The
 tree holds slew at the SRAM clock pins to 0.15 ns. At the top, the
 ``clk_core`` root sits at the notch's inner corner and feeds T1 first, and the
 top tree is balanced against the channels' insertion delay as their timing
-views give it. Clock gates are ``sg13g2_slgcp_1`` behind ``tqa_clock_gate``,
+views give it. Each top clock's register and clock gate sinks are split into
+four regions (the spine, the gap under ``u_ch3``, the vertical channel beside
+the middle row and the top core), each with a buffer of its own at its
+sinks' centre, so that no branch of the tree crosses a partition. Clock gates are ``sg13g2_slgcp_1`` behind ``tqa_clock_gate``,
 one for each pipeline group enabled by a valid bit (38 in a channel, 23 at the
 top).
 

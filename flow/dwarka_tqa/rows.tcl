@@ -37,13 +37,14 @@ cut_rows_west [expr {[ord::microns_to_dbu $notch_y0] - $row_height}] \
 # fence holds g_deskew[2] (T3 and T4) and the event skid g_evt[2], with their
 # tie cells and those of u_ch2, so that u_ch2's buses are registered beside
 # its pins, which lie on the gap's east 345 um. The fence and the gap's rows
-# take the gap's east 1,100 um, which fills them to about 60% and keeps the
-# stages near the vertical channel. West of the fence the gap keeps no rows,
-# since rows open to every cell drew the top's logic along the whole gap.
+# take the gap's east 650 um, which fills them to 58% after placement (67%
+# after global routing) and keeps the stages within 650 um of the vertical
+# channel. West of the fence the gap keeps no rows, since rows open to every
+# cell drew the top's logic along the whole gap.
 #
 # The fence covers only the rows, 15 um clear of both partitions.
 lassign $::env(TQA_BUS_CHANNEL) gap_x0 gap_y0 gap_x1 gap_y1
-set fence_length 1100.0
+set fence_length 650.0
 set halo 15.0
 set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
 set fence_x0 [expr {int(ceil(double([ord::microns_to_dbu [expr {$gap_x1 - $fence_length}]]) / $site_width)) * $site_width}]

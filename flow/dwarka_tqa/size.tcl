@@ -49,15 +49,17 @@ set channel_height [expr {double([$partition getHeight]) / $dbu}]
 # The vertical channel is 200 um wide, not 140, because at 140 um the first
 # global route on the placed top sent the deskew and event buses between the
 # spine and the top core across u_ch1 (11,918 overflows; 1,556 at 200 um).
-# The gap is 75.6 um wide because at 30 um u_ch2's wires overflowed across
-# the east ends of u_ch2 and u_ch3 (4,423 overflows; 183 at 75.6 um).
-# Metal3 and Metal5 at the 0.42 um pitch and the 0.3 adjustment give 3.3
-# tracks a micron, so its 214 wires fill 64 um.
+# At 30 um the gap overflowed across the east ends of u_ch2 and u_ch3
+# (4,423 overflows). At 75.6 um, with the routed channel's obstructions, the
+# gap's mouth on the vertical channel overflowed (run r15), and the fence
+# had to stretch 1,100 um west, so channel 2's event skid missed setup
+# inside itself on clk_ro. At 113.4 um (30 rows) the fence is 650 um long
+# at the same density, and global routing ends without overflow (run r16).
 set margin_x 9.60
 set margin_y 7.56
 set vertical_channel 199.68
 set spine 139.86
-set bus_channel 75.60
+set bus_channel 113.40
 set plain 30.24
 
 set x_west $margin_x
