@@ -31,7 +31,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 sources = $(shell flow/stamp.sh $(BUILD)/stamps/$(1) $(2))
 
 # Hooks of the stages after placement, which the floorplan does not read.
-BACKEND_HOOKS := %/pre_cts.tcl %/pre_global_route.tcl %/eco_hold.tcl
+BACKEND_HOOKS := %/pre_cts.tcl %/pre_global_route.tcl %/eco_hold.tcl %/eco.tcl
 
 FLOW_COMMON := flow/common.mk flow/grade.tcl flow/tracks.tcl flow/fastroute.tcl \
 	flow/rows.tcl flow/scan_replace.tcl flow/scan_stitch.tcl flow/global_connect.tcl
@@ -118,38 +118,51 @@ endef
 $(eval $(call backend_rules,tqa_channel))
 $(eval $(call backend_rules,dwarka_tqa,$(CHANNEL_GDS)))
 
-# CHANNEL HOLD ECO
-# Hold on the routed channel is repaired against sign-off's own extraction of
-# the base layout, in the flow variant "eco" (flow/tqa_channel/eco_hold.tcl).
-# Its final database and GDS are the channel's release, and give the views
-# and the GDS that the top places.
-tqa_channel_ECO := $(BUILD)/tqa_channel/$(ORFS_RESULTS)/tqa_channel/eco
-tqa_channel_FINAL := $(tqa_channel_ECO)
-dwarka_tqa_FINAL = $(dwarka_tqa_RESULTS)
-CHANNEL_BASE_SIGNOFF := build/signoff/tqa_channel_base
+# TIMING ECO
+# Each level's release is its flow variant "eco": timing is repaired on the
+# routed base variant against sign-off's own extraction of it, and the flow's
+# detailed route, fill, final and GDS steps follow. The channel's stage
+# repairs hold (flow/tqa_channel/eco_hold.tcl), the top's setup, hold, slew
+# and its output port buffers (flow/dwarka_tqa/eco.tcl). Arguments: the
+# level, its ECO script, the sign-off variable that names the base layout,
+# further variables of the ECO step, and the GDS files that the level merges.
+define eco_rules
+$(1)_ECO := $(BUILD)/$(1)/$(ORFS_RESULTS)/$(1)/eco
+$(1)_FINAL := $$($(1)_ECO)
+$(1)_BASE_SIGNOFF := build/signoff/$(1)_base
 
-$(BUILD)/tqa_channel/base_parasitics.done: $(tqa_channel_RESULTS)/6_final.odb $(tqa_channel_RESULTS)/6_final.gds
-	signoff run signoff/tqa_channel.toml --only parasitics -D FINAL=$(tqa_channel_RESULTS) \
-		--out $(CHANNEL_BASE_SIGNOFF) -j 4
-	touch $@
+$(BUILD)/$(1)/base_parasitics.done: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.gds
+	signoff run signoff/$(1).toml --only parasitics -D $(3)=$$($(1)_RESULTS) \
+		--out $$($(1)_BASE_SIGNOFF) -j 4
+	touch $$@
 
-$(tqa_channel_ECO)/5_1_grt.odb: $(BUILD)/tqa_channel/base_parasitics.done \
-		$(call sources,tqa_channel_eco,flow/tqa_channel/eco_hold.tcl)
-	mkdir -p $(tqa_channel_ECO)
-	$(call orfs_backend,tqa_channel) FLOW_VARIANT=eco run RUN_SCRIPT=$(TQA_ROOT)/flow/tqa_channel/eco_hold.tcl \
-		RUN_LOG_NAME_STEM=5_0_eco ECO_SPEF_DIR=$(TQA_ROOT)/$(CHANNEL_BASE_SIGNOFF)/parasitics
+$$($(1)_ECO)/5_1_grt.odb: $(BUILD)/$(1)/base_parasitics.done $$(call sources,$(1)_eco,$(2))
+	mkdir -p $$($(1)_ECO)
+	$$(call orfs_backend,$(1)) FLOW_VARIANT=eco $(4) run RUN_SCRIPT=$(TQA_ROOT)/$(2) \
+		RUN_LOG_NAME_STEM=5_0_eco ECO_SPEF_DIR=$(TQA_ROOT)/$$($(1)_BASE_SIGNOFF)/parasitics
 
-$(tqa_channel_ECO)/5_route.odb: $(tqa_channel_ECO)/5_1_grt.odb
-	$(call orfs_backend,tqa_channel) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$$($(1)_ECO)/5_route.odb: $$($(1)_ECO)/5_1_grt.odb
+	$$(call orfs_backend,$(1)) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(tqa_channel_ECO)/6_final.odb: $(tqa_channel_ECO)/5_route.odb
-	$(call orfs_backend,tqa_channel) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+$$($(1)_ECO)/6_final.odb: $$($(1)_ECO)/5_route.odb
+	$$(call orfs_backend,$(1)) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-$(tqa_channel_ECO)/6_final.gds: $(tqa_channel_ECO)/6_final.odb
-	$(call orfs_backend,tqa_channel) FLOW_VARIANT=eco do-gds
+$$($(1)_ECO)/6_final.gds: $$($(1)_ECO)/6_final.odb $(5)
+	$$(call orfs_backend,$(1)) FLOW_VARIANT=eco do-gds
 
-.PHONY: eco-tqa_channel
-eco-tqa_channel: $(tqa_channel_ECO)/6_final.gds
+.PHONY: eco-$(1)
+eco-$(1): $$($(1)_ECO)/6_final.gds
+endef
+
+# The top's ECO times with the standard-cell Liberty that sign-off reads.
+TOP_ECO_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(1).lib \
+	$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_$(2)_*.lib) \
+	$(CHANNEL_VIEWS)/tqa_channel_$(2).lib
+TOP_ECO_LIBS := SLOW_LIB_FILES="$(call TOP_ECO_LIB,slow_1p08V_125C,slow)" \
+	FAST_LIB_FILES="$(call TOP_ECO_LIB,fast_1p32V_m40C,fast)"
+
+$(eval $(call eco_rules,tqa_channel,flow/tqa_channel/eco_hold.tcl,FINAL,,))
+$(eval $(call eco_rules,dwarka_tqa,flow/dwarka_tqa/eco.tcl,FINAL,$(TOP_ECO_LIBS),$(CHANNEL_GDS)))
 
 # VIEWS OF A LEVEL
 # flow/abstract.tcl writes a level's LEF and its Liberty view for one corner
@@ -185,7 +198,7 @@ abstract-routed-tqa_channel: $(BUILD)/tqa_channel/abstract_routed.done
 # results under routed.
 $(BUILD)/dwarka_tqa/abstract_routed.done: $(dwarka_tqa_FINAL)/6_final.odb \
 		$(call sources,dwarka_tqa_abstract_routed,flow/abstract.tcl flow/abstract_lef.py)
-	$(call abstract_views,$(call orfs_backend,dwarka_tqa),6_final,abstract_routed)
+	$(call abstract_views,$(call orfs_backend,dwarka_tqa) FLOW_VARIANT=eco,6_final,abstract_routed)
 	touch $@
 
 .PHONY: views-dwarka_tqa
@@ -428,7 +441,7 @@ OWN_CHECKS := layout-checks-tqa_channel layout-checks-dwarka_tqa scan-shift xche
 	test-layout-checks test-scan-shift test-xcheck
 
 .PHONY: signoff
-signoff: eco-tqa_channel abstract-routed-tqa_channel gds-dwarka_tqa views-dwarka_tqa
+signoff: eco-tqa_channel abstract-routed-tqa_channel eco-dwarka_tqa views-dwarka_tqa
 	status=0; \
 	signoff run signoff/tqa_channel.toml --out $(SIGNOFF_OUT)/tqa_channel -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/dwarka_tqa.toml --out $(SIGNOFF_OUT)/dwarka_tqa -j $(SIGNOFF_JOBS) || status=1; \
@@ -437,10 +450,11 @@ signoff: eco-tqa_channel abstract-routed-tqa_channel gds-dwarka_tqa views-dwarka
 
 # SCAN SHIFT
 # The top's chains run through the four channels, so the shift reads the
-# final netlists and chain orders of both levels.
+# released netlists of both levels and the chain orders that their base
+# variants stitched, which the ECOs keep.
 tqa_channel_REPORTS := $(BUILD)/tqa_channel/reports/ihp-sg13g2/tqa_channel/base
 dwarka_tqa_REPORTS := $(BUILD)/dwarka_tqa/reports/ihp-sg13g2/dwarka_tqa/base
-SCAN_INPUTS = $(dwarka_tqa_RESULTS)/6_final.v $(dwarka_tqa_REPORTS)/scan_chains.txt \
+SCAN_INPUTS = $(dwarka_tqa_FINAL)/6_final.v $(dwarka_tqa_REPORTS)/scan_chains.txt \
 	$(tqa_channel_FINAL)/6_final.v $(tqa_channel_REPORTS)/scan_chains.txt
 SCAN := build/scan
 SCAN_CROSSED := $(SCAN)/crossed
@@ -453,7 +467,7 @@ scan-shift:
 # chains 0 and 1, which must break both flushes and leave chain 2's intact.
 test-scan-shift:
 	rm -rf $(SCAN_CROSSED) && mkdir -p $(SCAN_CROSSED)
-	tests/scan/cross_link.py $(dwarka_tqa_RESULTS)/6_final.v $(dwarka_tqa_REPORTS)/scan_chains.txt \
+	tests/scan/cross_link.py $(dwarka_tqa_FINAL)/6_final.v $(dwarka_tqa_REPORTS)/scan_chains.txt \
 		$(SCAN_CROSSED)/6_final.v
 	! SCAN_RUNS=flush tests/scan/run_shift.sh dwarka_tqa $(SCAN_CROSSED)/sim $(SCAN_CROSSED)/6_final.v \
 		$(wordlist 2,4,$(SCAN_INPUTS)) > $(SCAN_CROSSED)/check.log 2>&1

@@ -13,15 +13,17 @@ sdc = ["constraints/dwarka_tqa.shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# The channel as its routed abstract and GDS.
+# The top's release is its timing ECO's variant; the channel is read as its
+# routed abstract and GDS.
 [vars]
 RESULTS = "build/flow/dwarka_tqa/results/ihp-sg13g2/dwarka_tqa/base"
+FINAL = "build/flow/dwarka_tqa/results/ihp-sg13g2/dwarka_tqa/eco"
 BLOCK = "build/flow/tqa_channel/results/ihp-sg13g2/tqa_channel/eco"
 
 [files]
 synth = "$RESULTS/1_2_yosys.v"
-odb = "$RESULTS/6_final.odb"
-gds = "$RESULTS/6_final.gds"
+odb = "$FINAL/6_final.odb"
+gds = "$FINAL/6_final.gds"
 
 [[macro]]
 name = "tqa_channel"

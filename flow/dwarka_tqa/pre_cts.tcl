@@ -23,15 +23,19 @@ odb::dbRegion_destroy [$block findRegion channel2_gap]
 # spine, the gap, the vertical channel beside u_ch3 and u_ch1, and the top
 # core), and each region's sinks get a buffer at their centre. The tree
 # builder gives each such buffer's net a tree of its own, which stays inside
-# its region. Macro clock pins, and a region's sinks that are fewer than a
-# leaf buffer's eight, stay on the clock's own net. The tree builder skips a
-# net that holds one of its own buffers placed by repair (CTS-0105), so the
-# region buffers are marked as netlist cells.
+# its region. The partitions' and SRAMs' clock pins join the region that
+# they face, a pin on a partition's north edge counting to the spine. Left on
+# the clock's own net, the clk_ro branch to u_ch1 and the log SRAMs ran from
+# the top core to u_ch1's north edge across u_ch1 (first build of run r16).
+# A region's sinks that are fewer than a leaf buffer's eight stay on the
+# clock's own net. The tree builder skips a net that holds one of its own
+# buffers placed by repair (CTS-0105), so the region buffers are marked as
+# netlist cells.
 set west_middle [[$block findInst u_ch3] getBBox]
 set east_middle [[$block findInst u_ch1] getBBox]
 
 proc clock_region {x y west east} {
-  if {$y >= [$east yMax]} {
+  if {$y >= [$east yMax] - 1000} {
     return spine
   }
   if {$x < [$west xMax] && $y < [$west yMin]} {
@@ -48,7 +52,7 @@ foreach clock {clk_core clk_ro clk_ring} {
   set net [$block findNet $clock]
   set groups [dict create]
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    if {![$iterm isInputSignal]} continue
     lassign [$iterm getAvgXY] found x y
     dict lappend groups [clock_region $x $y $west_middle $east_middle] $iterm
   }

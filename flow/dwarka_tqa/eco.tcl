@@ -1,0 +1,146 @@
+# TIMING ECO ON THE ROUTED TOP
+# The flow's last repair reads global-route parasitics, the kit's Liberty and
+# the flow's constraints, in which scan_en is free. On the routed top,
+# sign-off read setup and hold misses that the flow had not seen (run r16).
+# This stage repairs them on the base variant's routed database as sign-off
+# times it: the functional constraints, sign-off's extraction (ECO_SPEF_DIR)
+# and the Liberty files that sign-off reads (passed by the Makefile).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../base/6_final.odb ../base/6_final.sdc
+set ::clock_tree_built 1
+read_sdc $::env(TQA_ROOT)/constraints/dwarka_tqa.func.sdc
+
+foreach corner {slow fast} {
+  set spef [glob -nocomplain $::env(ECO_SPEF_DIR)/${corner}_*.spef]
+  if {[llength $spef] != 1} {
+    error "eco.tcl: not one sign-off extraction for $corner in $::env(ECO_SPEF_DIR)"
+  }
+  read_spef -corner $corner [lindex $spef 0]
+}
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc eco_slack {label} {
+  foreach {scene delay} {slow max fast max slow min fast min} {
+    set path [lindex [find_timing_paths -scenes $scene -path_delay $delay -sort_by_slack] 0]
+    puts [format "eco.tcl: %s, %s %s: %.3f ns at %s" $label $scene $delay \
+      [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+  report_check_types -max_slew -violators
+}
+eco_slack "before"
+
+# FIXED CELLS
+# Everything the flow placed stays where it is. New and resized cells are
+# released for the legaliser afterwards.
+set block [ord::get_db_block]
+remove_fillers
+set masters [dict create]
+set held {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+
+# OUTPUT PORT BUFFERS
+# Scan stitching joins each chain's output gate straight to its scan_out
+# port, after the flow has buffered the ports. Each output port that a gate
+# drives gets a buffer beside the port, kept from repair, which would take
+# it out again on the flow's own scan_out paths.
+foreach port [get_ports -quiet * -filter "direction == output"] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [$bterm getFirstPinLocation] found x y
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name port_buffer]
+  set_dont_touch $buffer
+  puts "eco.tcl: buffer at output port [get_full_name $port]"
+}
+
+# CLOCK PIN SLEW
+# A region with fewer than eight sinks leaves them on the clock's own net,
+# which can run far: sign-off read 189 ps of typical slew (limit 150 ps) at
+# scan_lockup_2/GATE_N, 1.4 mm from its driver (run r16). Each clock net's
+# sinks over 0.2 ns of slow slew get a buffer of their own beside them. The
+# inputs of tree buffers and clock gates are left alone, since a buffer there
+# would delay a whole subtree.
+set clock_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  set far {}
+  set x 0
+  set y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)} [[[$iterm getInst] getMaster] getName]]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin slew_max] <= 0.2} continue
+    lappend far $pin
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  if {[llength $far] == 0} continue
+  set location [list [ord::dbu_to_microns [expr {$x / [llength $far]}]] \
+    [ord::dbu_to_microns [expr {$y / [llength $far]}]]]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $far -location $location \
+    -buffer_name clock_slew_buffer
+  puts "eco.tcl: clock buffer for [llength $far] pins of [$net getName] at $location"
+  incr clock_buffers
+}
+puts "eco.tcl: $clock_buffers clock buffers"
+
+# REPAIR
+# Rerouting every net afterwards moves slack by some tens of picoseconds,
+# so setup and hold are repaired to 0.08 ns.
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -setup -setup_margin 0.08 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.08 -setup_margin 0 -verbose
+eco_slack "after repair"
+
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+  incr changed
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+puts "eco.tcl: $changed new or resized cells"
+if {$changed == 0} {
+  error "eco.tcl: the repair changed no cell"
+}
+detailed_placement
+foreach inst $held {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+
+# GLOBAL ROUTE AGAIN
+# As in the channel's ECO, every signal wire goes and the top is routed again
+# from global route with the flow's settings, so that no trunk loses its rule
+# to the detailed router's repairs around new cells.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+eco_slack "at global route"
+
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
