@@ -299,3 +299,55 @@ follow the state table.
      - minor
      - The plan states the measure and both figures.
      - floorplan check
+
+Findings against the wider gap and the clock regions
+----------------------------------------------------
+
+The gap under ``u_ch3`` grew to 113.4 um with a 650 um fence, and the top's
+clock sinks were split into four regions with a buffer each (runs r15 and
+r16). The same kind of reading was repeated on these two parts of the plan,
+with the placed and clock-tree databases of an earlier top run to work
+cases on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The partitions' and SRAMs' clock pins stayed on each clock's own net,
+       so that tree was built as before: ``clknet_1_1_2_clk_ro`` ran from
+       the top core at (2,205, 418) um to ``u_ch1/clk_ro`` on ``u_ch1``'s
+       north edge, across ``u_ch1``.
+     - serious
+     - Macro clock pins join the region that they face; the clock's own net
+       drives only the region buffers and the few sinks of small regions.
+     - sign-off ``clocks`` on run r16
+   * - G2
+     - A clock net that feeds both region buffers and partition clock pins
+       counts as a leaf, so it gets no trunk rule and the trunk report skips
+       it.
+     - serious
+     - With G1 the clock's own net feeds no macro pin. The trunk report is
+       run on r16.
+     - clock trunk report
+   * - G3
+     - West of the fence the gap is 810.7 um long and 113.4 um wide with no
+       rows and no logic (91,936 um2, against 27,289 um2 at 75.6 um), which
+       is a plain channel over the 40 um limit in all but name. The
+       floorplan check counts the fence's rows for the whole gap and passes.
+     - serious
+     - None yet: the gap's width is set by the wires at its east end, and
+       the fence by the stages' timing. Open in the README.
+     - none
+   * - G4
+     - The records did not show that the 75.6 um gap fails once the fence
+       bug is fixed and the regions are in place.
+     - minor
+     - Run r15 now gives variant c's timing at global route (20 setup
+       misses, 8 hold misses) against none at 113.4 um.
+     - r15, r16

@@ -64,8 +64,15 @@ failed: the tree builder skipped every region net with CTS-0105 (``Net
 "clk_ro_core" already has clock buffer ... Skipping``) and left 300 sinks on
 one buffer, because cells placed by repair count as its own buffers. Marked
 as netlist cells, the buffers got a tree each. Global routing then took two
-minutes. This run was not carried further, since run r16 had the wider gap
-by then.
+minutes. Timing at global route, read as for run b::
+
+    setup  20 endpoints below zero, worst -0.331 ns at u_ch3/scan_in[0]
+           (from u_ch2/scan_out[0]), -0.019 ns at u_earliest/t5_a_pos_q[8]
+    hold   8 endpoints below zero at the fast corner
+
+The same tree on the 113.4 um gap with its 650 um fence (run r16, first
+build) read no endpoint below zero at global route, so the gap was widened
+rather than run c carried further.
 
 What was not done
 -----------------

@@ -49,8 +49,10 @@ foreach inst [$block getInsts] {
 # OUTPUT PORT BUFFERS
 # Scan stitching joins each chain's output gate straight to its scan_out
 # port, after the flow has buffered the ports. Each output port that a gate
-# drives gets a buffer beside the port, kept from repair, which would take
-# it out again on the flow's own scan_out paths.
+# drives gets a buffer beside the port, kept from repair while this stage
+# repairs. A kept cell also keeps global_connect off its supply pins, which
+# the first ECO left unconnected.
+set port_buffers {}
 foreach port [get_ports -quiet * -filter "direction == output"] {
   set bterm [$block findBTerm [get_full_name $port]]
   set net [$bterm getNet]
@@ -60,8 +62,12 @@ foreach port [get_ports -quiet * -filter "direction == output"] {
   set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$net getName]] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name port_buffer]
-  set_dont_touch $buffer
+  lappend port_buffers $buffer
   puts "eco.tcl: buffer at output port [get_full_name $port]"
+}
+global_connect
+foreach buffer $port_buffers {
+  set_dont_touch $buffer
 }
 
 # CLOCK PIN SLEW
@@ -98,10 +104,15 @@ foreach net [$block getNets] {
 puts "eco.tcl: $clock_buffers clock buffers"
 
 # REPAIR
-# Rerouting every net afterwards moves slack by some tens of picoseconds,
-# so setup and hold are repaired to 0.08 ns.
+# A net that repair makes or splits here has no extracted parasitics and
+# reads as an ideal wire. In the first ECO a setup path repaired to +0.055
+# ns through new buffers came back at -0.313 ns after routing (run r16), so
+# setup is repaired first, while every net has its extraction, and by sizing
+# and pin swaps alone, which keep the nets, to 0.3 ns. Rerouting moves hold
+# by some tens of picoseconds, so hold is repaired to 0.08 ns.
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffering -skip_buffer_removal \
+  -skip_gate_cloning -verbose
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-repair_timing -setup -setup_margin 0.08 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.08 -setup_margin 0 -verbose
 eco_slack "after repair"
 
@@ -141,6 +152,28 @@ pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 eco_slack "at global route"
+
+# REPAIR AT GLOBAL ROUTE
+# Nets that the repair above made or changed have no extracted parasitics,
+# so it read them as ideal wires. In the first ECO a long-wire buffer then
+# drove 346 fF at 2.26 ns of slew, and a setup path repaired to +0.055 ns
+# came back at -0.313 ns (run r16). The routed estimate of every net is
+# repaired once more, as the flow does after global route. That estimate
+# read the base's worst setup path (-0.447 ns in sign-off) as met, so setup
+# is repaired to 0.5 ns here.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_timing -setup -setup_margin 0.5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.08 -setup_margin 0 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
+estimate_parasitics -global_routing
+eco_slack "after repair at global route"
+foreach buffer $port_buffers {
+  unset_dont_touch $buffer
+}
+global_connect
+check_placement
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
