@@ -169,3 +169,23 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      - 0 (global), 0 router markers
      - see record
      - 469,015
+   * - r15_top_routed_channel_lef
+     - c8d3668 and working changes
+     - dwarka_tqa
+     - global route (three variants)
+     - -0.688 (clk_ro, flow's reading at global route, variant b)
+     -
+     -
+     - 588 (a), 0 (b, c)
+     -
+     -
+   * - r16_top_wide_gap_eco
+     - b6653cd (base of bdf9190)
+     - dwarka_tqa
+     - timing ECO, GDS, sign-off (OPEN: electrical, DRC not judged)
+     - +0.024
+     - 0.000
+     - +0.057 (fast)
+     - 0 (global), 0 router markers
+     - not judged on the release
+     - 459,660
