@@ -98,7 +98,15 @@ pending rows from r14 no longer apply::
     figures: setup_slack_ns=0.024 hold_slack_ns=0.057 power_mw=160.46
              cell_area_um2=459,660 die_area_um2=6.04e6
 
-DRC: see below.
+DRC was not judged on the release: the run's DRC step had not ended when
+the session had to land.
+
+The full sign-off run on the first ECO form (the same base; that form's
+wires, routed again) did end. Its DRC step took 6,365 s and found no error
+in any deck (``drc`` failed only on the r14 pending row, which no longer
+applied; density was not checked). Its other verdicts were those of the
+first form in the table above, with grid and ir failing on the port
+buffers' supply pins.
 
 Own checks
 ----------

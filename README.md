@@ -46,7 +46,7 @@ b6653cd (run r16), bench figures from the current commit.
 | Scan shift through every chain | exact | | pass on the released netlists: 12,398 / 2,078 / 619 flops, R2 pattern included | r16 |
 | Utilization at floorplan | 52% | 51.7% | | r11 |
 | Plain channels | under 40 um | 15.0 to 15.4 um | 30.2 um; the gap's west 810.7 um is row-free (review G3) | r11, r16 |
-| DRC, LVS, antennas | clean | clean | LVS and antennas pass; **DRC not judged** on the release | r13, r16 |
+| DRC, LVS, antennas | clean | clean | LVS and antennas pass; **DRC not judged** on the release (clean on the first ECO form) | r13, r16 |
 | Bench on RTL | all runs pass | 12 of 12 | 12 of 12 | `make ci` |
 | Coverage | 90% lines and branches | 99.2% and 98.0% | 99.5% and 98.4% | `make ci` |
 | Mutants | 26 of 30, 14 of 20 | 28 and 16 | 30 and 20 | `make ci` |
@@ -80,10 +80,11 @@ What is open, with its cause:
   it makes as an ideal wire, and its repair after global route read the net
   as within the limit. A form of the ECO with a 40% slew margin at global
   route was started at the end of this release and is not judged.
-* Top DRC: not judged on the release. The deck takes over an hour on the
-  top's GDS; the release's full sign-off run was started at the end of the
-  release. On the first ECO layout of r16 every deck that finished reported
-  no error.
+* Top DRC: not judged on the release. The deck takes 1 h 46 min on the
+  top's GDS, and the release's full sign-off run did not reach its end in
+  this release. The full sign-off run on the first ECO form of r16 (the
+  same base, routed again by the ECO) found no DRC error (density not
+  checked).
 * Clock slew (own check): 0.588 ns at the slow corner on the net from the
   clock gate `g_deskew[1].u_deskew/u_t3_gate` (`sg13g2_slgcp_1`) to its
   subtree's root buffer.
