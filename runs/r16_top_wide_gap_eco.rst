@@ -57,7 +57,7 @@ Sign-off of the base, without DRC (``--only``)::
                      the clock's own tree
     port skew now passes
 
-The ECO went through three forms, each run on the same base and judged by
+The ECO went through four forms, each run on the same base and judged by
 sign-off without DRC (``--only``):
 
 ======  ==========================================  ==========  ========  ===========================
@@ -70,6 +70,8 @@ second  port buffers connected; repair again at     -0.232      pass      2 slew
         global route to 0.08 ns                     (2 ends)
 third   setup sized first (no new nets) to 0.3 ns;  +0.024      +0.057    8 slew pins (1.113 ns)
         global-route repair to 0.5 ns (b6653cd)
+fourth  third, with slew and load repaired to 40%   +0.163      +0.065    pass
+        under the limits at global route
 ======  ==========================================  ==========  ========  ===========================
 
 The cause of the first two misses: a net that the ECO makes or splits has
@@ -80,26 +82,26 @@ sign-off) as met. The path is ``g_evt[1].u_skid/out_valid`` through
 to ``u_ro_port/out_data[58]``. The third form sizes that tree while every
 net still has its extraction.
 
-The remaining slew misses sit on one net: ``u_arbiter/wire14447``, a
+The third form's slew misses sat on one net: ``u_arbiter/wire14447``, a
 long-wire ``sg13g2_buf_1`` that the ECO's slew repair put in as an ideal
-wire, drives 178 fF. A fourth form with a 40% slew margin in the repair at
-global route was started at the end of the session.
+wire, drove 178 fF, and the global-route estimate read it under the 20%
+margin. The fourth form repairs slew and load to 40% under the limits at
+global route, and is the release.
 
 Release sign-off
 ----------------
 
-``signoff run signoff/dwarka_tqa.toml --record`` on the third form (commit
-b6653cd). Passed: lock, design, size, bench, structure, equiv, crossings,
-placement, antenna, grid, parasitics, corners, gatesim, coverage, power,
-constrained, exceptions, sdc, ir, and slack, clocks, macros and lvs, whose
-pending rows from r14 no longer apply::
+``signoff run signoff/dwarka_tqa.toml --record`` on the fourth form.
+Every check that ended passed: lock, design, size, bench, structure, equiv,
+crossings, placement, antenna, parasitics, grid, slack, corners, coverage,
+constrained, clocks, exceptions, sdc, macros, gatesim, power, ir, rtl,
+routing and mutants. ``electrical`` failed only on its pending row from the
+third form, which no longer applies. The third form's full run had also
+passed lvs. Setup +0.163 ns and hold +0.065 ns (the ``--only`` run on the
+same layout).
 
-    OPEN  electrical  8 pins over; worst u_arbiter/place10372/A 1.113 ns (at most 1)
-    figures: setup_slack_ns=0.024 hold_slack_ns=0.057 power_mw=160.46
-             cell_area_um2=459,660 die_area_um2=6.04e6
-
-DRC was not judged on the release: the run's DRC step had not ended when
-the session had to land.
+DRC was not judged on the release: the run's DRC step (1 h 46 min on the
+first form) had not ended when the session had to land.
 
 The full sign-off run on the first ECO form (the same base; that form's
 wires, routed again) did end. Its DRC step took 6,365 s and found no error
@@ -111,19 +113,23 @@ buffers' supply pins.
 Own checks
 ----------
 
+On the fourth form, reading its sign-off outputs:
+
 ========================  =======  ==================================================
 Check                     Result   Figure
 ========================  =======  ==================================================
 Scan shift                PASS     12,398 / 2,078 / 619 flops, R2 pattern included
-Hold-buffer area          PASS     4.40% of 459,660 um2
+Hold-buffer area          PASS     4.40% of 460,386 um2
 IR drop per rail          PASS     VDD 2.43 mV (0.203%), VSS 1.84 mV (0.153%)
-Current density           PASS     TopMetal1 at 2.33% of its limit, vias under 5.6%
+Current density           PASS     TopMetal1 at 2.33% of its limit
 Channels                  PASS
-Clock trunks              FAIL     60 of 567 trunks with Metal2-3 wire past the allowance
-Clock slew                FAIL     0.588 ns (slow) at clkbuf_0_g_deskew[1].u_deskew/t3_clk/A
-Flat timing               FAIL     slow func setup -0.154 ns at u_ro_port/out_data[58]
-                                   (kit Liberty 0.1.4; sign-off reads 0.1.3: +0.024)
+Flat timing               PASS     slow setup +0.026 ns at u_ro_port/out_data[58],
+                                   fast hold +0.012 ns (kit Liberty 0.1.4)
+Clock trunks              FAIL     55 of 567 trunks with Metal2-3 wire past the allowance
+Clock slew                FAIL     0.574 ns (slow) at clkbuf_0_g_deskew[1].u_deskew/t3_clk/A
 ========================  =======  ==================================================
 
 The clock-slew miss is the net from the clock gate ``u_t3_gate`` of
-``g_deskew[1]`` (``sg13g2_slgcp_1``) to the root buffer of its subtree.
+``g_deskew[1]`` (``sg13g2_slgcp_1``) to the root buffer of its subtree. On
+the third form flat timing failed by 0.154 ns of slow setup at the same
+endpoint, with the kit's Liberty.

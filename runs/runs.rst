@@ -180,12 +180,12 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      -
      -
    * - r16_top_wide_gap_eco
-     - b6653cd (base of bdf9190)
+     - fourth ECO form (base of bdf9190)
      - dwarka_tqa
-     - timing ECO, GDS, sign-off (OPEN: electrical, DRC not judged)
-     - +0.024
+     - timing ECO, GDS, sign-off (every check that ended passes; DRC not judged)
+     - +0.163
      - 0.000
-     - +0.057 (fast)
+     - +0.065
      - 0 (global), 0 router markers
-     - not judged on the release
-     - 459,660
+     - not judged on the release; 0 on the first ECO form
+     - 460,386

@@ -160,9 +160,10 @@ eco_slack "at global route"
 # came back at -0.313 ns (run r16). The routed estimate of every net is
 # repaired once more, as the flow does after global route. That estimate
 # read the base's worst setup path (-0.447 ns in sign-off) as met, so setup
-# is repaired to 0.5 ns here.
+# is repaired to 0.5 ns here, and slew and load to 40% under their limits:
+# at 20% a long-wire buffer still drove 8 pins to 1.113 ns (run r16).
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -slew_margin 40 -cap_margin 40 -verbose
 repair_timing -setup -setup_margin 0.5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.08 -setup_margin 0 -verbose
 detailed_placement

@@ -22,27 +22,28 @@ The design is **not signed off**. The channel partition is: its sign-off
 run on the hold ECO's layout (r13_channel_hold_eco) says SIGNOFF PASS, with
 every check passed, DRC and LVS among them. The top (r16_top_wide_gap_eco)
 is routed to GDS on the routed channel's views, with a timing ECO as its
-release. Its sign-off passes every check that finished, setup, hold, LVS,
-clocks, grid and IR drop among them, except `electrical`: 8 pins are over
-the 1 ns slew limit, on one net of the ECO. The top's DRC has not given a
-verdict on the release layout (see what is open). Three of the project's
-own checks fail on the top: clock trunks, clock slew and flat timing.
-Channel figures come from commit f900af8 (run r13), top figures from
-b6653cd (run r16), bench figures from the current commit.
+release. Its sign-off passes every check that ended, setup, hold, slew,
+clocks, grid and IR drop among them; LVS passed on the previous form of the
+same ECO. The top's DRC has not given a verdict on the release layout (see
+what is open). Two of the project's own checks fail on the top: clock
+trunks and clock slew. Channel figures come from commit f900af8 (run r13),
+top figures from the fourth ECO form of run r16 (the commit that follows
+b6653cd, whose only change to the ECO is its slew margin), bench figures
+from the current commit.
 
 | Target | Limit | Channel | Top | Run |
 |---|---|---|---|---|
 | Qualified crossings per slot and channel | at least 137.5 M/s | 137.51 M/s | | bench `workload` |
 | Samples to trigger | at most 22 clocks, fixed | 21 clocks | | bench `workload` |
-| Setup, derated, slow / typical / fast | met in every mode | +0.157 / +0.637 / +0.906 ns | +0.024 ns (slow, worst of all corners and modes) | r13, r16 |
-| Hold, slow / typical / fast | met in every mode | +0.076 / +0.029 / +0.001 ns | +0.057 ns (worst of all corners and modes) | r13, r16 |
+| Setup, derated, slow / typical / fast | met in every mode | +0.157 / +0.637 / +0.906 ns | +0.163 ns (slow, worst of all corners and modes) | r13, r16 |
+| Hold, slow / typical / fast | met in every mode | +0.076 / +0.029 / +0.001 ns | +0.065 ns (worst of all corners and modes) | r13, r16 |
 | Hold buffers | under 8% of cell area | 3.33% | 4.40% | r13, r16 |
 | Static IR drop | 1.0% a level, per rail | 0.095% | 0.203% VDD, 0.153% VSS | r13, r16 |
 | Grid current density | LEF DCCURRENTDENSITY | met | met; TopMetal1 at 2.33% | r13, r16 |
-| Maximum transition | 1.0 ns data, 0.5 ns clock | met (sign-off `electrical`, own clock-slew check) | **8 data pins over** (slow, worst 1.113 ns); clock **0.588 ns** at one gated-clock root | r13, r16 |
+| Maximum transition | 1.0 ns data, 0.5 ns clock | met (sign-off `electrical`, own clock-slew check) | data met (sign-off `electrical`); clock **0.574 ns** (slow) at one gated-clock root (own check) | r13, r16 |
 | SRAM clock slew | 0.15 ns | met (own clock-slew check, every corner) | met (own clock-slew check, every corner) | r13, r16 |
-| Clock trunks on Metal4/Metal5 at double width | every trunk | **14 of 285** trunk nets carry Metal2-3 wire past the report's allowance | **60 of 567** | r13, r16 |
-| Flat timing across the levels | met | **fast hold -0.037 ns** at `u_input/out_samples[18]` with the kit's Liberty 0.1.4; +0.001 ns with the 0.1.3 file that sign-off reads | **slow setup -0.154 ns** at `u_ro_port/out_data[58]` with 0.1.4; sign-off (0.1.3) reads +0.024 ns | r13, r16 |
+| Clock trunks on Metal4/Metal5 at double width | every trunk | **14 of 285** trunk nets carry Metal2-3 wire past the report's allowance | **55 of 567** | r13, r16 |
+| Flat timing across the levels | met | **fast hold -0.037 ns** at `u_input/out_samples[18]` with the kit's Liberty 0.1.4; +0.001 ns with the 0.1.3 file that sign-off reads | met: slow setup +0.026 ns, fast hold +0.012 ns | r13, r16 |
 | Scan shift through every chain | exact | | pass on the released netlists: 12,398 / 2,078 / 619 flops, R2 pattern included | r16 |
 | Utilization at floorplan | 52% | 51.7% | | r11 |
 | Plain channels | under 40 um | 15.0 to 15.4 um | 30.2 um; the gap's west 810.7 um is row-free (review G3) | r11, r16 |
@@ -74,26 +75,21 @@ channels, four-state reset, scan shift), each with a failing case, and
 
 What is open, with its cause:
 
-* Top `electrical`: 8 pins over 1 ns of slew at the slow corner (worst
-  1.113 ns), all on the net of `u_arbiter/wire14447`, a long-wire
-  `sg13g2_buf_1` that the ECO's slew repair added. The ECO times a net that
-  it makes as an ideal wire, and its repair after global route read the net
-  as within the limit. A form of the ECO with a 40% slew margin at global
-  route was started at the end of this release and is not judged.
 * Top DRC: not judged on the release. The deck takes 1 h 46 min on the
   top's GDS, and the release's full sign-off run did not reach its end in
   this release. The full sign-off run on the first ECO form of r16 (the
   same base, routed again by the ECO) found no DRC error (density not
-  checked).
-* Clock slew (own check): 0.588 ns at the slow corner on the net from the
+  checked). LVS was last run on the third ECO form, where it passed; the
+  release's run did not reach it.
+* Clock slew (own check): 0.574 ns at the slow corner on the net from the
   clock gate `g_deskew[1].u_deskew/u_t3_gate` (`sg13g2_slgcp_1`) to its
   subtree's root buffer.
-* Clock trunk report: 14 of 285 channel trunk nets and 60 of 567 top trunk
+* Clock trunk report: 14 of 285 channel trunk nets and 55 of 567 top trunk
   nets carry Metal2 and Metal3 wire past the report's allowance near their
   pins. Every trunk holds the double-width rule.
 * Flat timing: the channel by 37 ps of fast hold at `u_input/out_samples[18]`
-  (fed from the port `smp_data[18]`), the top by 0.154 ns of slow setup at
-  `u_ro_port/out_data[58]`. Sign-off passes both. The difference is the
+  (fed from the port `smp_data[18]`); the top passes. Sign-off passes the
+  channel with +0.001 ns. The difference is the
   Liberty: sign-off's timing reads the flow platform's copy of the standard
   cells (revision 0.1.3), the flow and the check the kit's own (0.1.4); flat
   timing with the 0.1.3 file equals sign-off (r13). The top's ECO times
