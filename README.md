@@ -117,6 +117,9 @@ Weaknesses known from reading the RTL and from the reviews, not yet covered:
   and no stricter deck has been run on the top's GDS.
 * The top's wires over the channels (Metal4 and Metal5) are not part of the
   channel's timing views, and no crosstalk analysis is run.
+* The top's ECO session writes the release's SDC from the `func`
+  constraints (`scan_en` and `test_mode` held at 0), so the top's hand-off
+  Liberty views, written from that SDC, carry the functional mode only.
 
 ## Use
 
