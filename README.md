@@ -23,12 +23,11 @@ run on the hold ECO's layout (r13_channel_hold_eco) says SIGNOFF PASS, with
 every check passed, DRC and LVS among them. The top (r16_top_wide_gap_eco)
 is routed to GDS on the routed channel's views, with a timing ECO as its
 release. Its sign-off passes every check that ended, setup, hold, slew,
-clocks, grid, IR drop and LVS among them. The top's DRC has not given a verdict on the release layout (see
-what is open). Two of the project's own checks fail on the top: clock
-trunks and clock slew. Channel figures come from commit f900af8 (run r13),
-top figures from the fourth ECO form of run r16 (the commit that follows
-b6653cd, whose only change to the ECO is its slew margin), bench figures
-from the current commit.
+clocks, grid, IR drop and LVS among them. The top's DRC has not given a
+verdict on the release layout (see what is open). Two of the project's own
+checks fail on the top: clock trunks and clock slew. Channel figures come
+from commit f900af8 (run r13), top figures from commit 8256116 (the fourth
+ECO form of run r16), bench figures from the current commit.
 
 | Target | Limit | Channel | Top | Run |
 |---|---|---|---|---|
