@@ -71,7 +71,7 @@ second  port buffers connected; repair again at     -0.232      pass      2 slew
 third   setup sized first (no new nets) to 0.3 ns;  +0.024      +0.057    8 slew pins (1.113 ns)
         global-route repair to 0.5 ns (b6653cd)
 fourth  third, with slew and load repaired to 40%   +0.163      +0.065    pass
-        under the limits at global route
+        under the limits at global route (8256116)
 ======  ==========================================  ==========  ========  ===========================
 
 The cause of the first two misses: a net that the ECO makes or splits has

@@ -180,7 +180,7 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      -
      -
    * - r16_top_wide_gap_eco
-     - fourth ECO form (base of bdf9190)
+     - 8256116 (fourth ECO form; base built at bdf9190)
      - dwarka_tqa
      - timing ECO, GDS, sign-off (every check that ended passes; DRC not judged)
      - +0.163
