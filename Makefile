@@ -503,10 +503,12 @@ test-check-antenna-strict:
 	@echo "test-check-antenna-strict: the long Metal1 wire on the gate was caught"
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command at each level, and
-# the project's own checks with their failing cases. Each step runs, and the
-# target fails at the end if any of them failed. It runs outside CI.
+# Every level from its sources to GDS, the sign-off command at each level with
+# its release bars, and the project's own checks with their failing cases.
+# Each step runs, and the target fails at the end if any of them failed. It
+# runs outside CI. SIGNOFF_FLAGS= (empty) gives a plain sign-off run.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?= --release
 OWN_CHECKS := layout-checks-tqa_channel layout-checks-dwarka_tqa scan-shift xcheck \
 	check-func-scan-out check-coupling test-layout-checks test-scan-shift test-xcheck \
 	test-check-func-scan-out test-check-coupling
@@ -514,8 +516,8 @@ OWN_CHECKS := layout-checks-tqa_channel layout-checks-dwarka_tqa scan-shift xche
 .PHONY: signoff check-func-scan-out test-check-func-scan-out
 signoff: eco-tqa_channel abstract-routed-tqa_channel eco-dwarka_tqa views-dwarka_tqa
 	status=0; \
-	signoff run signoff/tqa_channel.toml --out $(SIGNOFF_OUT)/tqa_channel -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/dwarka_tqa.toml --out $(SIGNOFF_OUT)/dwarka_tqa -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/tqa_channel.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tqa_channel -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/dwarka_tqa.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dwarka_tqa -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
