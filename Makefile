@@ -510,10 +510,10 @@ test-check-antenna-strict:
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?= --release
 OWN_CHECKS := layout-checks-tqa_channel layout-checks-dwarka_tqa scan-shift xcheck \
-	check-func-scan-out check-coupling test-layout-checks test-scan-shift test-xcheck \
-	test-check-func-scan-out test-check-coupling
+	check-func-scan-out check-func-scan-in check-coupling test-layout-checks test-scan-shift \
+	test-xcheck test-check-func-scan-out test-check-func-scan-in test-check-coupling
 
-.PHONY: signoff check-func-scan-out test-check-func-scan-out
+.PHONY: signoff check-func-scan-out test-check-func-scan-out check-func-scan-in test-check-func-scan-in
 signoff: eco-tqa_channel abstract-routed-tqa_channel eco-dwarka_tqa views-dwarka_tqa
 	status=0; \
 	signoff run signoff/tqa_channel.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tqa_channel -j $(SIGNOFF_JOBS) || status=1; \
@@ -552,6 +552,23 @@ test-check-func-scan-out:
 		> $(SCAN)/func_scan_out_bad/check.log 2>&1
 	grep -q "^FUNC SCAN OUT FAIL: scan_out" $(SCAN)/func_scan_out_bad/check.log
 	@echo "test-check-func-scan-out: the ungated scan output was caught"
+
+# TOP SCAN INPUTS IN FUNC
+# The top's func constraints make the paths from the scan inputs false, since
+# they reach no register, macro or output while scan_en and test_mode are 0;
+# this proves it on both levels' released netlists. The failing case ties the
+# top's scan_en buffer high.
+check-func-scan-in:
+	tests/scan/func_scan_in.sh $(dwarka_tqa_FINAL)/6_final.v $(tqa_channel_FINAL)/6_final.v $(SCAN)/func_scan_in
+
+test-check-func-scan-in:
+	rm -rf $(SCAN)/func_scan_in_bad && mkdir -p $(SCAN)/func_scan_in_bad
+	sed 's/[.]A(scan_en))/.A(1'"'"'b1))/' $(dwarka_tqa_FINAL)/6_final.v > $(SCAN)/func_scan_in_bad/6_final.v
+	grep -q "[.]A(1'b1))" $(SCAN)/func_scan_in_bad/6_final.v
+	! tests/scan/func_scan_in.sh $(SCAN)/func_scan_in_bad/6_final.v $(tqa_channel_FINAL)/6_final.v \
+		$(SCAN)/func_scan_in_bad > $(SCAN)/func_scan_in_bad/check.log 2>&1
+	grep -q "^FUNC SCAN IN FAIL: scan_in reaches" $(SCAN)/func_scan_in_bad/check.log
+	@echo "test-check-func-scan-in: the scan enable tied high was caught"
 
 # The failing case swaps the scan inputs of two of the top's own flops in
 # chains 0 and 1, which must break both flushes and leave chain 2's intact.

@@ -45,9 +45,14 @@ set_output_delay {*}$ring_outside -max 16.0 [get_ports {ring_out[*] ring_out_syn
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {ring_out[*] ring_out_sync}]
 
 # SCAN PORTS
-# Chain 0 is clocked by clk_core, chain 1 by clk_ro and chain 2 by clk_ring.
-# The scan inputs still reach the flops' scan pins in this mode, so they get
-# half a period on each side.
+# Chain 0 is clocked by clk_core, chain 1 by clk_ro and chain 2 by clk_ring,
+# and each chain's ports get half a period on each side. In this mode the
+# scan inputs reach only scan data pins that scan_en = 0 leaves unselected,
+# and lockup latches that feed nothing else: tests/scan/func_scan_in.sh
+# proves on both levels' netlists that no scan input reaches a register, a
+# macro or an output while scan_en and test_mode are 0, so the paths from
+# them are false here. The flow's own constraints leave scan_en free and keep
+# these paths for hold repair.
 set_input_delay {*}$core_outside -max 3.6 [get_ports {scan_in[0]}]
 set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0]}]
 set_output_delay {*}$core_outside -max 3.6 [get_ports {scan_out[0]}]
@@ -60,6 +65,9 @@ set_input_delay {*}$ring_outside -max 20.0 [get_ports {scan_in[2]}]
 set_input_delay {*}$ring_outside -min 0.0 [get_ports {scan_in[2]}]
 set_output_delay {*}$ring_outside -max 20.0 [get_ports {scan_out[2]}]
 set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[2]}]
+if {![info exists ::tqa_scan_free]} {
+  set_false_path -from [get_ports {scan_in[*]}] ;# unobservable with scan_en = 0 and test_mode = 0 (tests/scan/func_scan_in.sh)
+}
 
 # RESETS
 # The resets are asynchronous at the pins and pass a reset synchronizer in

@@ -47,8 +47,9 @@ names = ["scan_lockup_*"]
 reason = "each scan chain ends in a lockup latch, so that the next segment on another clock tree meets hold"
 
 # SCAN PORTS IN FUNC
-# The scan inputs reach the flops' scan pins in func too, so each chain's
-# ports are budgeted against its own clock.
+# Each chain's ports are budgeted against its own clock in func too. The
+# paths from the scan inputs are false in that mode, as the func constraints
+# say with the proof that they cite.
 [[timing.port]]
 name = ["scan_in[0]"]
 modes = ["func"]
