@@ -3,24 +3,31 @@ Design review
 
 The plan was reviewed before design work by readers who had only the
 requirements and the plan. Each finding below was shown with a failing case.
-The first table holds the findings against the original plan; the second holds
+The first table holds the findings against the original plan, the second
 the cases raised by a later reading of the plan, and the third the findings
-against this project's own specification (``plan.rst`` and ``interface.rst``).
-The last column names the bench run (``+test=NAME``) or flow run that covers
-the case.
+against this project's own specification (the plan and the interface). The
+last two hold the findings against the changes after placement and against
+the wider gap and the clock regions.
+
+The fifth column names the bench run (``+test=NAME``), the check (a make
+target) or the flow run that shows the fix, or that shows the finding still
+open, and the last column what the finding still lacks. Every bench run named
+here passes in the sign-off of both releases, the channel of run r18 and the
+top of run r20.
 
 Findings against the plan
 -------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 32 20
+   :widths: 5 30 7 26 17 15
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Still lacks
    * - R1
      - ``rst_ro_n`` pulsed alone in the workload: the write pointer's binary and
        Gray registers release one edge apart, the reader sees a ring 255 full
@@ -30,13 +37,17 @@ Findings against the plan
        through a synchronizer as a synchronous clear; neither side moves until
        both are out of reset.
      - ``resets``, ``sweep``
+     - nothing
    * - R2
      - In shift the reset retiming flops are scan flops; a 0 shifted through
        them resets every channel and destroys the chains.
      - serious
      - ``test_mode`` bypass after the last retiming flop, at each channel's
        reset inputs and at the top's own reset tree.
-     - scan shift simulation (with the stitched chains)
+     - ``make scan-shift`` on the r20 netlists (passes with 12,398, 2,078
+       and 619 flops, every reset synchronizer and retiming flop shifted
+       to 0); failing case ``make test-scan-shift``
+     - nothing
    * - R3
      - A toggle copy of the configuration: after two commits a core reset alone
        makes no copy, and the channel runs on defaults.
@@ -44,6 +55,7 @@ Findings against the plan
      - Four-phase request and acknowledge; the core asks for a fresh copy after
        every core reset; a ring reset alone leaves the working copy.
      - ``reset_config``
+     - nothing
    * - R4
      - Only the earliest qualified edge per word reached the top, so A on one
        channel and two B edges on another gave a late trigger on the wrong edge.
@@ -51,6 +63,7 @@ Findings against the plan
      - Every slot's edge goes to the top on ``qual_*``; T4 keeps carried and
        current edges; T5 to T7 select.
      - ``sequence``
+     - nothing
    * - R5
      - Dropped overflow crossings left the qualifier on the wrong side, so the
        next width was measured across the overflow word.
@@ -58,6 +71,7 @@ Findings against the plan
      - The end-of-word sides travel with the word; on an overflow word C11
        loads them, clears the start times and restarts the timeout.
      - ``overflow``
+     - nothing
    * - R6
      - A two-threshold detector interpolating at L placed a slow crossing 0.54
        sample off or out of range.
@@ -65,68 +79,83 @@ Findings against the plan
      - Superseded by case S1 below: each crossing is placed at the threshold
        that switched the detector, which always lies between the two samples.
      - ``slope``
+     - nothing
    * - R7
      - The stage budget of 5.8 ns ignored the scan flop and clock-path derate;
        C11 would miss by about 0.3 ns.
      - serious
      - Budgets restated (5.5 ns a stage, 5.3 ns across the boundary, 5.0 ns in
        C11 and T7).
-     - placed timing at the slow corner, both levels
+     - sign-off setup at the slow corner, derated: +0.091 ns in the
+       channel (run r18) and +0.173 ns at the top (run r20)
+     - nothing
    * - m1
      - After a core reset the previous sample restarts at 0, so an input held
        above both levels gives false rises.
      - minor
      - The first valid word primes the detector and gives no candidates.
      - ``reset_config``
+     - nothing
    * - m2
      - Two close levels crossed in one interval tie at the same position; a
        fixed order is wrong for one direction.
      - minor
      - Ties go lower level first when rising, upper level first when falling.
      - ``slope``
+     - nothing
    * - m3
      - A level change between C2 and C6 mixes two settings in one division.
      - minor
      - Configuration captured once per word at C2 and carried with the word.
      - ``live``
+     - nothing
    * - m4
      - ``u_ch3`` at R0 put its sample pins 1.4 mm from the notch corner.
      - minor
      - ``u_ch3`` mirrored about Y.
-     - first top placement
+     - floorplan check of the top (``make place-check-dwarka_tqa``), which
+       holds each partition's orientation; passed in runs r05 and r08
+     - no run of the floorplan check on the release is recorded
    * - m5
      - SRAM input hold is up to 1.4 ns at the slow corner, not 1.0 ns.
      - minor
      - Clock slew at SRAM pins held to 0.15 ns; two delay cells budgeted per
        switching SRAM input.
-     - hold-buffer area at each level (after routing)
+     - own clock-slew check (0.15 ns at SRAM clock pins) and hold-area
+       check, both passing in runs r18 (3.44% hold cells) and r20 (4.56%)
+     - nothing
    * - m6
      - The size ceiling (1.5 x 30,000) does not protect a floorplan that holds
        about 17,000 cells.
      - minor
      - None in the limits: the partition size and outline are derived from the
        first synthesized area at 52% utilization.
-     - channel floorplan check
+     - channel floorplan check (``make place-check-tqa_channel``, in CI)
+       and ``make check-channels-tqa_channel``, which passes in run r18
+     - nothing
    * - m7
      - Two partitions and the spine left no core margin, and stock halos did not
        fit beside two SRAMs.
      - minor
      - Margins and halos set by the floorplan script; outline derived from the
        first synthesis.
-     - first floorplans
+     - first floorplans (run r02); the floorplan check holds the SRAM
+       spacing and keep-outs
+     - nothing
 
 Cases from a second reading of the plan
 ---------------------------------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 32 20
+   :widths: 5 30 7 26 17 15
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Still lacks
    * - S1
      - L = 100, h = 8, a peak to 104 between L and L + h: the plan fired a rise
        at L but could never fire the fall, so the next pulse measured far too
@@ -135,6 +164,7 @@ Cases from a second reading of the plan
      - One side bit per level. A rise fires above L + h and a fall below L - h,
        each placed at the threshold it crossed, so directions always alternate.
      - ``slope``
+     - nothing
    * - S2
      - Holdoff ends at position 100 with B edges at 50 and 150: T6 forwarded only
        the earliest B (50), T7 rejected it and the edge at 150 was lost.
@@ -142,6 +172,7 @@ Cases from a second reading of the plan
      - The holdoff end is registered and T5 removes earlier edges before any
        selection. The holdoff is at least 3 words so the end is known in time.
      - ``sequence``
+     - nothing
    * - S3
      - A reset of one domain changed ring flops asynchronously under a running
        domain, and a ring reset could clear the configuration registers at the
@@ -151,6 +182,7 @@ Cases from a second reading of the plan
        synchronous clear. The configuration registers clear synchronously, and
        only once the commit handshake is idle.
      - ``resets``, ``sweep``, ``reset_config``
+     - nothing
    * - S4
      - A live level change left the carried side of the old level, so a rise
        fired with a zero denominator and a false start time.
@@ -158,27 +190,30 @@ Cases from a second reading of the plan
      - A word whose levels or hysteresis differ from the previous word's primes
        the detector and gives no candidates; C11 clears its start times.
      - ``live``
+     - nothing
 
 Findings against this specification
 -----------------------------------
 
-The same kind of reading was repeated on ``plan.rst`` and ``interface.rst``
-once they were written. Every fix below is in those documents.
+The same kind of reading was repeated on the plan and the interface once
+they were written. Every fix below is in those documents.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 32 20
+   :widths: 5 30 7 26 17 15
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Still lacks
    * - P1
      - ``TIMEOUT`` = 4096 gives a value of 2^20, one bit too wide for the field.
      - serious
      - The value saturates at 2^20 - 1 like every duration.
      - ``limits``, ``overflow``
+     - nothing
    * - P2
      - ``TIMEOUT`` = 1 with a width-level crossing in the firing word after or
        before the firing position: three readings gave three results.
@@ -186,35 +221,42 @@ once they were written. Every fix below is in those documents.
      - The timeout fires at (w0 + T, p0) unless a width-level crossing of that
        word lies before p0.
      - ``limits``, ``overflow``
+     - nothing
    * - P3
      - A noisy overflow word on the other level hid a timeout for good.
      - serious
      - The timeout also fires in overflow words, with their crossings at
        P = 32 i.
      - ``overflow``
+     - nothing
    * - P4
      - A commit that moves the width level kept the old level's start time and
        measured a pulse 226 units too long.
      - serious
      - A change of ``MODE`` primes the word like a level change.
      - no directed case yet; the mode changes between the phases of ``limits`` prime words
+     - a directed case in which a commit moves the width level while a
+       start time is held
    * - P5
      - A start time older than 2^24 words wrapped to a short duration.
      - serious
      - Each start time and the A edge keep saturating ages.
      - not covered: needs 2^24 words, beyond a bench run
+     - a run of 2^24 words, or a proof of the saturating ages
    * - P6
      - The other qualified slots of a written word could be counted in that word
        or in the next one.
      - serious
      - They count in the written word's own ``lost`` field.
      - ``workload``
+     - nothing
    * - P7
      - With two A edges before B, the log could report either.
      - serious
      - The A edge that armed the sequence is reported; further A edges are
        ignored while waiting.
      - ``sequence``
+     - nothing
    * - P8
      - The copy after a core reset and a commit during a long core reset were
        undefined at the ring.
@@ -222,35 +264,41 @@ once they were written. Every fix below is in those documents.
      - The copy runs as an ordinary commit; a commit waits while the core is in
        reset.
      - ``reset_config``
+     - nothing
    * - P9
      - Sticky clear and snapshot in one commit could be ordered either way.
      - serious
      - Snapshot first, then clear; bit 1 acts only with bit 0.
      - ``ring``
+     - nothing
    * - P10
      - Top settings switched stage by stage, so one commit could pair an old
        ``A_EN`` with a new ``SEQ``.
      - serious
      - Top settings captured at T3 and carried with each word.
      - ``sequence``
+     - nothing
    * - P11
      - The trigger's cycle was not stated at the ports, and a deskew carry makes
        the latency 22 from the edge's own samples.
      - serious
      - Trigger timing stated in deskewed time; 22 clocks after a carry still
        meets the limit.
-     - ``sequence``, ``workload``
+     - ``sequence``, ``workload`` (21 clocks in the sign-off of run r20)
+     - nothing
    * - P12
      - On overflow, rank by level put a later lower-level fall ahead of an
        earlier upper-level fall.
      - minor
      - Within one sample the candidates rank in time order.
      - ``overflow``
+     - nothing
    * - P13
      - ``LEVEL_HI`` = 0xFC with h = 4 gave R = 255, which no sample exceeds.
      - minor
      - Thresholds clamp to 254 and 1.
      - ``slope`` (levels 0x00 and 0xFF)
+     - nothing
 
 Findings against the changes after placement
 --------------------------------------------
@@ -263,13 +311,14 @@ follow the state table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 32 20
+   :widths: 5 30 7 26 17 15
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Still lacks
    * - F1
      - The 75.6 um gap between ``u_ch3`` and ``u_ch2`` holds no rows and no
        top logic, so it is a plain channel over the 40 um limit. A plain
@@ -278,7 +327,10 @@ follow the state table.
      - serious
      - Rows in the gap, fenced to channel 2's own top stages, so that it is a
        logic channel like the spine (run r08_top_logic_gap: 3 overflows).
-     - ``scripts/check_floorplan.py`` (plain-channel rule)
+     - runs r08 (3 overflows), r16 and r20 (global route clean);
+       ``make check-channels-dwarka_tqa`` fails on r20 (G3)
+     - the gap's west 810.7 um is still a plain channel 113.4 um wide
+       (G3)
    * - F2
      - The gap's width was chosen from a trial route that still had 183
        overflows.
@@ -286,19 +338,23 @@ follow the state table.
      - With channel 2's stages fenced in the gap, the trial route has 3
        overflows left, on Metal5 in the gap west of ``u_ch2``'s first pins
        (run r08_top_logic_gap). They stay open until the top is routed.
-     - trial global route of the top
+     - global route of runs r16 and r20, with no overflow left
+     - nothing
    * - F3
      - The plan called the 4.80 um margin one site; it is ten.
      - minor
      - Text corrected.
-     -
+     - text only
+     - nothing
    * - F4
      - The 52% utilization did not say which area it is measured on; after
        rounding to rows it reads 51.5% on the logic band and 49.1% on the core
        less the SRAMs.
      - minor
      - The plan states the measure and both figures.
-     - floorplan check
+     - channel floorplan check; ``make check-channels-tqa_channel`` passes
+       in run r18
+     - nothing
 
 Findings against the wider gap and the clock regions
 ----------------------------------------------------
@@ -311,13 +367,14 @@ cases on.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 34 8 32 20
+   :widths: 5 30 7 26 17 15
 
    * - ID
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Still lacks
    * - G1
      - The partitions' and SRAMs' clock pins stayed on each clock's own net,
        so that tree was built as before: ``clknet_1_1_2_clk_ro`` ran from
@@ -326,7 +383,8 @@ cases on.
      - serious
      - Macro clock pins join the region that they face; the clock's own net
        drives only the region buffers and the few sinks of small regions.
-     - sign-off ``clocks`` on run r16
+     - sign-off ``clocks`` on runs r16 and r20
+     - nothing
    * - G2
      - A clock net that feeds both region buffers and partition clock pins
        counts as a leaf, so it gets no trunk rule and the trunk report skips
@@ -334,7 +392,10 @@ cases on.
      - serious
      - With G1 the clock's own net feeds no macro pin. The trunk report is
        run on r16.
-     - clock trunk report
+     - clock trunk report on runs r16, r17 and r20
+     - the trunk report itself still fails on Metal2 and Metal3 wire past
+       its allowance, on 2 of 285 channel trunks (run r18) and 10 of 561
+       top trunks (run r20)
    * - G3
      - West of the fence the gap is 810.7 um long and 113.4 um wide with no
        rows and no logic (91,936 um2, against 27,289 um2 at 75.6 um), which
@@ -353,11 +414,14 @@ cases on.
        spine's mouth runs at 111% of its tracks, channel 3's T4 to T5 path
        keeps 0.174 ns, one of three VDD straps misses the log SRAMs, a plain
        stretch stays at the gap's west end and the spine's grows to 936 um.
-     - ``check-channels-dwarka_tqa`` (fails); run r19
+     - ``make check-channels-dwarka_tqa``, which fails on run r20; run r19
+     - a floorplan that keeps every plain stretch under 40 um and routes
+       as the present one does
    * - G4
      - The records did not show that the 75.6 um gap fails once the fence
        bug is fixed and the regions are in place.
      - minor
      - Run r15 now gives variant c's timing at global route (20 setup
        misses, 8 hold misses) against none at 113.4 um.
-     - r15, r16
+     - runs r15 and r16
+     - nothing

@@ -4,7 +4,7 @@ Dwarka-TQA interface
 Dwarka-TQA has two levels. The top, ``dwarka_tqa``, holds four copies of the
 channel partition ``tqa_channel`` (``u_ch0`` to ``u_ch3``). Everything a user
 or an integrator sees at the ports and registers is given here. The function
-behind it is in the plan (``plan.rst``).
+behind it is in the plan (Dwarka-TQA plan).
 
 ``SLOTS`` is the number of crossing slots per clock, set in ``tqa_pkg``. It is 4.
 All buses are little-endian: bit 0 is the least significant.
@@ -109,7 +109,13 @@ Top ports
      - in, out
      - 3, 3
      - shift clocks
-     - scan chains: bit 0 ``clk_core``, bit 1 ``clk_ro``, bit 2 ``clk_ring`` flops; ``scan_out`` is 0 while ``scan_en`` is 0
+     - scan chains through the ``clk_core`` flops (bit 0), the ``clk_ro``
+       flops (bit 1) and the ``clk_ring`` flops (bit 2), of 12,398, 2,078 and
+       619 flops (run r20). ``scan_out`` is 0 while ``scan_en`` is 0. While
+       ``scan_en`` and ``test_mode`` are 0, no ``scan_in`` bit reaches a
+       register, a macro or an output, so the top's ``func`` constraints make
+       the paths from ``scan_in`` false (Dwarka-TQA plan, section Clocks and
+       modes).
 
 Channel ports
 -------------
@@ -218,7 +224,7 @@ Bit    Meaning
 =====  ===========================================================
 
 Event word (channel rings, ``ro_src`` 0 to 3)
---------------------------------------------
+---------------------------------------------
 
 =======  ======  ===============================================================
 Bits     Field   Meaning

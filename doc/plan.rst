@@ -7,7 +7,8 @@ finds crossings of two levels with hysteresis, places each crossing to 1/32
 sample, measures pulses against programmed limits and logs qualified events.
 The top deskews the channels, picks the earliest qualifying edge, runs the
 A-then-B sequencer and holdoff, drives the trigger and serves one readout port
-for five logs. Ports, registers and word formats are in ``interface.rst``.
+for five logs. Ports, registers and word formats are in the interface
+document (Dwarka-TQA interface).
 
 The block has two levels. ``tqa_channel`` is hardened once and placed four
 times (``u_ch0`` to ``u_ch3``). The top ``dwarka_tqa`` holds the sample ports,
@@ -32,6 +33,23 @@ handshake whose data are held while the request is up.
 There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
 ``shift`` all three clocks run at 40 ns, ``test_mode`` and ``scan_en`` are 1,
 every clock gate is open and every reset is bypassed at its point of use.
+
+In ``func`` each chain's scan ports are budgeted at half a period of the
+chain's clock on each side (3.6 ns on ``clk_core``, 5.0 ns on ``clk_ro``, 20
+ns on ``clk_ring``). At the top the paths from ``scan_in`` are false in
+``func``, because with ``scan_en`` and ``test_mode`` at 0 no scan input
+reaches a register, a macro or an output. ``make check-func-scan-in``
+proves this on the released netlists of both levels, and its failing case
+(``make test-check-func-scan-in``) ties the top's ``scan_en`` buffer high
+and must be caught. The top's ``func`` sign-off also holds the four
+channels' ``scan_out`` pins at 0, which their timing views can't derive,
+and ``make check-func-scan-out`` proves that constant on the channel's
+netlist. The channel's own ``func`` constraints keep its scan inputs timed.
+Placement, the clock tree and repair read the ``func`` constraints with
+``test_mode`` and ``scan_en`` left free, so the scan paths still get hold
+repair there. The top's timing ECO reads the ``func`` constraints as
+sign-off does. The false path was added after run r20, and no run record
+covers it yet.
 
 Channel pipeline
 ----------------
@@ -172,13 +190,14 @@ crossing.
 Event ring
 ~~~~~~~~~~
 
-C13 forms at most one event word per clock (``interface.rst``). The ring is two
-``RM_IHPSG13_2P_256x32_c2_bm_bist`` side by side behind ``tqa_ram_256x64``:
-256 words of 64 bits. Port A writes on ``clk_core``, port B reads on ``clk_ro``.
-Pointers are 9 bits and cross as Gray codes through two-flop synchronizers. A
-word is read only after its write pointer has been seen in ``clk_ro``, and a slot
-is rewritten only after its read has been seen in ``clk_core``, so the ports
-never meet on one address. Read data go straight into a flop on ``clk_ro``.
+C13 forms at most one event word per clock (Dwarka-TQA interface, section
+Event word). The ring is two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` side by side
+behind ``tqa_ram_256x64``: 256 words of 64 bits. Port A writes on
+``clk_core``, port B reads on ``clk_ro``. Pointers are 9 bits and cross as
+Gray codes through two-flop synchronizers. A word is read only after its write
+pointer has been seen in ``clk_ro``, and a slot is rewritten only after its
+read has been seen in ``clk_core``, so the ports never meet on one address.
+Read data go straight into a flop on ``clk_ro``.
 
 Each channel's stream passes a two-entry skid buffer on each side of the
 channel boundary, so no ready path crosses it combinationally.
@@ -323,8 +342,8 @@ platform's copy (``platforms/ihp-sg13g2/lib``, revision 0.1.3). Their tables
 differ by some tens of picoseconds: on the r13 channel one port-fed hold path
 read -0.037 ns with 0.1.4 and +0.001 ns with 0.1.3. The block ships for 15
 years on the kit as installed, and sign-off's timing reads the platform's
-copy, so the block must meet timing on both. Each step reads them as below,
-and each names the files in its log.
+copy, so the block must meet timing on both. Each step reads them as below.
+Flat timing and the clock-slew check name the file in each session's log.
 
 ==========================================  ========================  =============================================
 Step                                        Revision                  Why
@@ -339,6 +358,10 @@ Sign-off (``signoff run``)                  0.1.3                     the comman
 Flat timing, clock slew (own checks)        0.1.4 and 0.1.3, one      each revision judged on its own
                                             session each
 Clock trunk report (own check)              0.1.4                     reads only which pins are clock pins
+Coupling check (own check)                  0.1.4                     flat timing of the top with and without the
+                                                                      coupling, slow and fast
+Scan-input and scan-output proofs           0.1.4, typical            read only the cells' logic functions
+(own checks)
 ==========================================  ========================  =============================================
 
 Size
@@ -415,8 +438,10 @@ top level                                  209          215        0
 Total                                      17,787       19,554     2,569
 ===========================  ============  ===========  =========  =========
 
-The counts are read by instance path from the released top's synthesized and
-floorplan databases (run r17). ``u_log``'s floorplan count holds the 508 tie
+The counts are read by instance path from the top's synthesized and
+floorplan databases of run r17. The release, run r20, was built again from
+the same synthesized netlist and floorplan, and its sign-off counts the same
+17,787 synthesized cells. ``u_log``'s floorplan count holds the 508 tie
 cells of the SRAM pins. The split of ``tqa_earliest`` follows each cell of its
 synthesized netlist forward to the registers that it feeds.
 
@@ -442,29 +467,38 @@ South    ``u_ch2``, mirrored about Y, pins      top core: trigger log SRAMs alon
 =======  =====================================  =====================================
 
 * ``smp0`` and ``smp1`` enter on the notch's east edge near the inner corner,
-  ``smp2`` and ``smp3`` on its south edge. ``clk_core`` enters at the corner.
+  ``smp2`` and ``smp3`` on its south edge. ``clk_core`` and ``rst_core_n``
+  enter at the corner.
 * The spine (139.86 um) runs between the north and middle rows and carries
-  stages T1 and T2 and the buses of channels 0, 1 and 3.
+  stages T1 and T2 and the buses of channels 0, 1 and 3. Its east end (x
+  2,611.7 to 3,130.6 um) holds rows but no logic, so it is a plain channel
+  there, over the specification's 40 um limit (runs r19 and r20).
 * The vertical channel (199.68 um) runs between the columns below the notch and
   carries channel 2's sample bus and every partition's outputs to the top core.
   The first trial global route sized it (r02): at 140 um it overflowed by
   11,918.
-* The gap between ``u_ch3`` and ``u_ch2`` (113.4 um) is a logic channel.
-  ``u_ch2`` is mirrored, so all its 214 pins face this gap. Its east 650 um
-  hold rows fenced to channel 2's own top stages (the deskew stage and the
-  top-side event skid buffer, with their repeaters), so channel 2's buses are
-  registered there before they turn into the vertical channel. The west part
-  has no rows, because open rows drew unrelated top logic along the whole gap.
-  The trial global route sized it (4,423 overflows at 30.24 um in run
+* The gap between ``u_ch3`` and ``u_ch2`` (113.4 um) is a logic channel at its
+  east end. ``u_ch2`` is mirrored, so all its 214 pins face this gap. Its east
+  650 um hold rows fenced to channel 2's own top stages (the deskew stage and
+  the top-side event skid buffer, with their repeaters), so channel 2's buses
+  are registered there before they turn into the vertical channel. The west
+  part has no rows, because open rows drew unrelated top logic along the whole
+  gap. The trial global route sized it (4,423 overflows at 30.24 um in run
   r05_top_bus_channel, 183 at 75.6 um without rows, 3 with the fence in run
-  r08_top_logic_gap). With the routed channel's LEF, 75.6 um overflowed at
-  the gap's mouth, and the 1,100 um fence that it needed left channel 2's
-  event skid short of setup on ``clk_ro`` (run r15). At 113.4 um the fence
-  holds the same logic in 650 um and global routing ends clean (run r16).
+  r08_top_logic_gap). With the routed channel's LEF, 75.6 um overflowed at the
+  gap's mouth, and the 1,100 um fence that it needed left channel 2's event
+  skid short of setup on ``clk_ro`` (run r15). At 113.4 um the fence holds the
+  same logic in 650 um and global routing ends clean (run r16, and again on
+  the release in run r20). The west 810.7 um of the gap is therefore a plain
+  channel 113.4 um wide, which misses the 40 um limit (review finding G3).
+  ``make check-channels-dwarka_tqa`` fails on it and on the spine's east end
+  (runs r19 and r20). Three other floorplans were taken to global route in run
+  r19, and none converged as this one does.
 * The plain channel between ``u_ch1`` and the top core's SRAMs, with no top
   logic and no buses, is 30.24 um.
-* Trigger and readout pins are on the south edge, ring and test pins on the
-  east edge.
+* Trigger and readout pins, with ``clk_ro`` and ``rst_ro_n``, are on the
+  south edge. Ring and test pins, with ``clk_ring`` and ``rst_ring_n``, are
+  on the east edge.
 
 In a channel, the signal pins are packed at the west end of the north edge in
 the order samples, ``qual_*``, event stream, ring and scan (1.44 um pitch, 9.6
@@ -499,6 +533,12 @@ Worst setup change on a channel net      -58 ps slow (5.587 to 5.528 ns), -20 ps
 Worst hold change                        -2.7 ps slow, -1.3 ps fast
 Whole top, slow ``func`` setup (0.1.4)   -0.048 ns without, -0.062 ns with
 =======================================  ==========================================
+
+The whole top's miss is on the path from ``scan_in[0]`` into the scan data
+pin of ``u_ch0/u_detector/last_setting_q[1]`` (run r20). The ``func``
+constraints now declare the paths from the scan inputs false (see Clocks and
+modes), and neither the coupling check nor flat timing has been run again
+with them.
 
 A net coupled to the other level by more than a quarter of its capacitance
 needs a noise analysis, which has not been made. Three channel nets are
@@ -536,16 +576,27 @@ top tree is balanced against the channels' insertion delay as their timing
 views give it. Each top clock's register and clock gate sinks are split into
 four regions (the spine, the gap under ``u_ch3``, the vertical channel beside
 the middle row and the top core), each with a buffer of its own at its
-sinks' centre, so that no branch of the tree crosses a partition. Clock gates are ``sg13g2_slgcp_1`` behind ``tqa_clock_gate``,
-one for each pipeline group enabled by a valid bit (38 in a channel, 23 at the
-top).
+sinks' centre, so that no branch of the tree crosses a partition. The
+partitions' and SRAMs' clock pins join the region that they face. Clock
+gates are ``sg13g2_slgcp_1`` behind ``tqa_clock_gate``, one for each
+pipeline group enabled by a valid bit (38 in a channel, 23 at the top).
+
+In each level's ECO, after global routing, a trunk's Metal2 and Metal3
+guides that hold a pin are cut to 1 um round their pins
+(``flow/trunk_guides.tcl``), so that the detailed router can't join two
+neighbouring pins below the trunk layers. The top keeps guides that span
+more than one routing cell whole, because cutting them stopped its detailed
+router (run r20). The trunk report still finds Metal2 and Metal3 wire past
+its allowance on 2 of 285 channel trunks (run r18) and 10 of 561 top trunks
+(run r20).
 
 Verification
 ------------
 
 The reference model (``model/``) and the case generator were written from this
-specification, and the self-checking bench (``tb/``) by an engineer other than
-the RTL's authors. The bench runs on the top with the channels as RTL. Its
-twelve runs are listed in ``design_review.rst`` against the cases they cover;
+specification, and the self-checking bench (``tb/``) apart from the RTL. The bench runs on the top with the channels as RTL. Its
+twelve runs are listed in the design review against the cases they cover;
 the workload run fills every slot of every channel and prints ``FIGURE
-slot_mcps`` and ``FIGURE latency_cycles``.
+slot_mcps`` and ``FIGURE latency_cycles``. In the sign-off of the release
+(run r20) every run passes, and the workload reads 137.514 million
+crossings per second per slot and 21 clocks of latency.
