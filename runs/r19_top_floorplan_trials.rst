@@ -82,5 +82,6 @@ the second the router took the trunk rule off a clock net
 began again. Stopped in the third pass.
 
 Trial 3 is the only one near the previous floorplan, and it was taken on to
-a full run with r18's channel (run r21). It leaves the spine's east end as
-it was, and the lost trunk rules would fail the trunk report.
+a full run with r18's channel (run r21_top_gap_logic_channel), which was
+stopped in global routing. It leaves the spine's east end as it was, and the
+lost trunk rules would fail the trunk report.

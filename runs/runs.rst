@@ -229,3 +229,13 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      - 0 (global), 0 router markers
      - 0 (6,885 s run)
      - 473,462
+   * - r21_top_gap_logic_channel
+     - 6e8b72e (branch fp3, r18's channel views)
+     - dwarka_tqa
+     - clock tree, global route (stopped in round 44)
+     - -1.776 (scan_out, flow SDC, after the tree)
+     - -4.5 (3 scan_out endpoints)
+     - +0.050 (fast, after the tree)
+     - 38 after 40 rounds
+     -
+     - 466,292 after the tree
