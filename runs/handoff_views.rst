@@ -217,5 +217,26 @@ parse, so it compared the level's verdict alone and passed. It now reads
 the new form and fails when the release's log holds no result line; its
 failing case was run again and caught the changed figure. The generated
 clock table gives ``clk_ro`` at the fast corner an earliest insertion of
-0.729 ns and a latest of 0.581 ns from the view's clock tree arcs, which
-was not looked into.
+0.729 ns and a latest of 0.581 ns from the view's clock tree arcs.
+
+A later session on the same release read why. It loaded the top's released
+database with the three fast Liberty files, ``6_final_abstract.sdc`` and
+``6_final.spef``, as ``flow/abstract.tcl`` does, and its own
+``write_timing_model`` gave ``clk_ro`` arcs equal to the view's. With the
+derates unset (the view has none),
+``report_clock_latency -clock clk_ro -include_internal_latency`` printed::
+
+    rise  0.72872 network latency u_log/rd_ptr_q[0]$_DFF_PN0_/CLK
+                  0.56931 network latency u_ch0/clk_ro
+          0.00000 0.43934 internal clock latency
+          0.72872 1.00865 latency
+
+The model writer picks the latest sink by its whole insertion
+(``u_ch0/clk_ro``, with the channel's own tree behind the pin) but writes
+only the network part, 0.569 ns, as ``max_clock_tree_path``. The typical
+view's rise arc is short in the same way (0.777 ns against 1.366 ns). At
+slow, and for ``clk_core`` and ``clk_ring`` at every corner, the latest sink
+is a top register and the arcs are right. Over all 853 ``clk_ro`` sinks the
+fast insertion is 0.729 to 1.012 ns at the top's own registers and up to
+1.039 ns with the channels. The integration notes give these figures, and
+the views are not corrected.
