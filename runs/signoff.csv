@@ -4,15 +4,15 @@ dwarka_tqa,bench_slot_mcps,137.514
 dwarka_tqa,cell_area_um2,473462
 dwarka_tqa,core_area_um2,5.9576e+06
 dwarka_tqa,die_area_um2,6.04173e+06
-dwarka_tqa,excepted_endpoints,480
-dwarka_tqa,exceptions,25
+dwarka_tqa,excepted_endpoints,483
+dwarka_tqa,exceptions,26
 dwarka_tqa,hold_slack_ns,0.076127
 dwarka_tqa,max_delays_ns,57.272
 dwarka_tqa,period_ns,7.272
 dwarka_tqa,power_mw,160.703
-dwarka_tqa,setup_slack_ns,0.173048
+dwarka_tqa,setup_slack_ns,0.398623
 dwarka_tqa,synth_cells,17787
-dwarka_tqa,timed_endpoints,15041
+dwarka_tqa,timed_endpoints,15038
 dwarka_tqa,wire_length_um,2.33741e+06
 tqa_channel,bench_latency_cycles,21
 tqa_channel,bench_slot_mcps,137.514

@@ -120,6 +120,13 @@ modes = ["func"]
 reason = "each retimed reset clears the top's own registers of its domain and is released on that domain's clock"
 
 [[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_ch0.scan_in"]
+modes = ["func"]
+reason = "the scan inputs, false in func, reach only scan data pins that scan_en = 0 leaves unselected; tests/scan/func_scan_in.sh proves that none reaches a register, macro or output"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.seq_q", "u_regs.a_en_q", "u_regs.b_en_q", "u_regs.holdoff_q", "u_regs.deskew_q", "u_regs.clear_q"]
 reason = "configuration held at the ring while a commit is in flight; the core loads it on copy, which follows the synchronized request"
