@@ -239,3 +239,13 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      - 38 after 40 rounds
      -
      - 466,292 after the tree
+   * - r22_top_scan_in_false_path
+     - 1f63c25 (constraints and sign-off configuration on r20's layout)
+     - dwarka_tqa
+     - sign-off with the release bars (SIGNOFF PASS), flat timing, coupling
+     - +0.399
+     - 0.000
+     - +0.076 (fast)
+     - 
+     - 0 (847 s run, release bars)
+     - 473,462
