@@ -1,12 +1,13 @@
 """Strict antenna check on a level's GDS.
 
-The kit's antenna deck counts a gate as protected when any diode area sits on
-its net, and a driver that only a higher metal joins counts as one, so it
-passes gates behind the channel's pins, whose LEF has no antenna figures.
-This check writes a copy of that deck, at run time and outside the
-repository, in which only an antenna diode of the kit's minimum size (Ant.g,
-0.16 um2) protects a gate, runs it on the GDS and fails on any item. The
-limits are the deck's own (ratio 200 for each metal).
+The kit's antenna deck counts a gate as protected when any diffusion (a
+driver's or a diode's) is on its whole net, even one that only a higher metal
+joins, so it passes gates whose lower metal is charged before the driver is
+connected. This check writes a copy of that deck, at run time and outside the
+repository, in which diffusion of the kit's minimum diode size (Ant.g,
+0.16 um2) protects a gate only from the metal layer at which it joins the
+gate, runs it on the GDS and fails on any item. The limits are the deck's own
+(ratio 200 for each metal).
 
 usage: antenna_strict.py GDS TOPCELL OUTDIR
 """

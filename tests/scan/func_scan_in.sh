@@ -19,15 +19,8 @@ fi
 top=$1
 channel=$2
 out=$3
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-sram=$kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
-for file in "$top" "$channel" "$cells" "$sram"; do
-  if [ ! -s "$file" ]; then
-    echo "FUNC SCAN IN FAIL missing input $file"
-    exit 1
-  fi
-done
+source "$(dirname "$0")/proof_inputs.sh"
+require_inputs "FUNC SCAN IN FAIL" "$top" "$channel"
 mkdir -p "$out"
 rm -f "$out/loads.txt" "$out/stat.txt"
 

@@ -10,15 +10,8 @@ if [ $# -ne 2 ]; then
 fi
 netlist=$1
 out=$2
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-cells=$kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-sram=$kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
-for file in "$netlist" "$cells" "$sram"; do
-  if [ ! -s "$file" ]; then
-    echo "FUNC SCAN OUT FAIL missing input $file"
-    exit 1
-  fi
-done
+source "$(dirname "$0")/proof_inputs.sh"
+require_inputs "FUNC SCAN OUT FAIL" "$netlist"
 mkdir -p "$out"
 
 # Every flop and latch starts in a free state, and cells without a Liberty
