@@ -124,7 +124,10 @@ $(eval $(call backend_rules,dwarka_tqa,$(CHANNEL_GDS)))
 # routed base variant against sign-off's own extraction of it, and the flow's
 # detailed route, fill, final and GDS steps follow. The channel's stage
 # repairs hold (flow/tqa_channel/eco_hold.tcl), the top's setup, hold, slew
-# and its output port buffers (flow/dwarka_tqa/eco.tcl). Arguments: the
+# and its output port buffers (flow/dwarka_tqa/eco.tcl). After the detailed
+# route, flow/antenna_pins.tcl puts a diode at each gate pin that the router's
+# antenna ratio and the pin's own metal bring to 90% of the limit, and routes
+# again. Arguments: the
 # level, its ECO script, the sign-off variable that names the base layout,
 # further variables of the ECO step, and the GDS files that the level merges.
 define eco_rules
@@ -142,8 +145,9 @@ $$($(1)_ECO)/5_1_grt.odb: $(BUILD)/$(1)/base_parasitics.done $$(call sources,$(1
 	$$(call orfs_backend,$(1)) FLOW_VARIANT=eco $(4) run RUN_SCRIPT=$(TQA_ROOT)/$(2) \
 		RUN_LOG_NAME_STEM=5_0_eco ECO_SPEF_DIR=$(TQA_ROOT)/$$($(1)_BASE_SIGNOFF)/parasitics
 
-$$($(1)_ECO)/5_route.odb: $$($(1)_ECO)/5_1_grt.odb
-	$$(call orfs_backend,$(1)) FLOW_VARIANT=eco do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$$($(1)_ECO)/5_route.odb: $$($(1)_ECO)/5_1_grt.odb $$(call sources,$(1)_eco_route,flow/antenna_pins.tcl)
+	$$(call orfs_backend,$(1)) FLOW_VARIANT=eco POST_DETAIL_ROUTE_TCL=$(TQA_ROOT)/flow/antenna_pins.tcl \
+		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $$($(1)_ECO)/6_final.odb: $$($(1)_ECO)/5_route.odb
 	$$(call orfs_backend,$(1)) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -71,12 +71,14 @@ noise screen; only its whole-top timing line moved.
 Not run or not changed
 ----------------------
 
-* The layout is r20's, as built in the working build folder; release 1.0 is
-  built from a clean checkout of commit 86885d6, which predates this change,
-  so its records still carry the -0.048 ns miss.
+* The layout is r20's, as built in the working build folder. A first
+  release run from a clean checkout of commit 86885d6, which predates this
+  change, was cut off with its machine in the top's ECO and left no record.
+  Release 1.0 was then built from commit a8e3078, which holds it (run
+  r23_release_1_0).
 * The top's timing ECO reads the ``func`` constraints, so a new ECO run
-  will no longer see the paths from ``scan_in`` in ``func``. Their hold is
-  then judged by sign-off's ``shift`` mode only (+0.076 ns at fast, for the
-  whole mode). No new ECO was run.
+  no longer sees the paths from ``scan_in`` in ``func``. Their hold is
+  then judged by sign-off's ``shift`` mode only. No new ECO was run here;
+  release 1.0's ECO is the first with the change.
 * The channel's own ``func`` constraints keep its scan inputs timed; the
   channel passes flat timing on both revisions and was not changed.
