@@ -249,3 +249,13 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      - 
      - 0 (847 s run, release bars)
      - 473,462
+   * - r23_release_1_0
+     - a8e3078 (release 1.0, clean checkout)
+     - both
+     - ``make signoff``: GDS, sign-off with the release bars SIGNOFF PASS at both levels, own checks (four fail)
+     - +0.091 channel, +0.377 top
+     - 0.000
+     - +0.039 channel, +0.073 top (fast)
+     - 0 (global)
+     - 0 (release bars)
+     - 361,310 channel, 473,470 top
