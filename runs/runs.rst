@@ -259,3 +259,13 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      - 0 (global)
      - 0 (release bars)
      - 361,310 channel, 473,470 top
+   * - r24_channel_trunk_guides
+     - a8e3078 with the wider trunk guides (trial, release 1.0's channel ECO global route)
+     - tqa_channel
+     - detailed route and filler cells, trunk check PASS (0 of 285)
+     -
+     -
+     -
+     -
+     - 0 router violations
+     -

@@ -100,6 +100,12 @@ Known risks of release 1.0:
   keeps off the Metal4 tracks beside the channel's wires, where the three
   coupled nets of the screen lie. A trial build of the top on it, not a
   release, routed its base with no overflow and no violations.
+* Each clock trunk's Metal4 and Metal5 guides are one routing cell wider on
+  either side (`flow/trunk_guides.tcl`). The channel's two failing trunks
+  were pushed off their one-cell-wide Metal5 guide where supply via pads
+  and other trunks filled the row. A trial reroute of release 1.0's channel
+  ECO with the wider guides passed the trunk check (0 of 285) with no
+  routing violations. The top has not been routed with it.
 
 ## Open
 
