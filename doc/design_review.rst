@@ -12,8 +12,7 @@ the wider gap and the clock regions.
 The fifth column names the bench run (``+test=NAME``), the check (a make
 target) or the flow run that shows the fix, or that shows the finding still
 open, and the last column what the finding still lacks. Every bench run named
-here passes in the sign-off of both releases, the channel of run r18 and the
-top of run r20.
+here passes in the sign-off of release 1.0 (run r23) at both levels.
 
 Findings against the plan
 -------------------------
@@ -44,9 +43,9 @@ Findings against the plan
      - serious
      - ``test_mode`` bypass after the last retiming flop, at each channel's
        reset inputs and at the top's own reset tree.
-     - ``make scan-shift`` on the r20 netlists (passes with 12,398, 2,078
-       and 619 flops, every reset synchronizer and retiming flop shifted
-       to 0); failing case ``make test-scan-shift``
+     - ``make scan-shift`` on the netlists of release 1.0, run r23 (passes
+       with 12,398, 2,078 and 619 flops, every reset synchronizer and
+       retiming flop shifted to 0); failing case ``make test-scan-shift``
      - nothing
    * - R3
      - A toggle copy of the configuration: after two commits a core reset alone
@@ -86,8 +85,8 @@ Findings against the plan
      - serious
      - Budgets restated (5.5 ns a stage, 5.3 ns across the boundary, 5.0 ns in
        C11 and T7).
-     - sign-off setup at the slow corner, derated: +0.091 ns in the
-       channel (run r18) and +0.173 ns at the top (run r20)
+     - sign-off setup at the slow corner, derated, on release 1.0 (run
+       r23): +0.091 ns in the channel and +0.377 ns at the top
      - nothing
    * - m1
      - After a core reset the previous sample restarts at 0, so an input held
@@ -115,14 +114,15 @@ Findings against the plan
      - ``u_ch3`` mirrored about Y.
      - floorplan check of the top (``make place-check-dwarka_tqa``), which
        holds each partition's orientation; passed in runs r05 and r08
-     - no run of the floorplan check on the release is recorded
+     - no run of the floorplan check on release 1.0 (run r23) is recorded
    * - m5
      - SRAM input hold is up to 1.4 ns at the slow corner, not 1.0 ns.
      - minor
      - Clock slew at SRAM pins held to 0.15 ns; two delay cells budgeted per
        switching SRAM input.
      - own clock-slew check (0.15 ns at SRAM clock pins) and hold-area
-       check, both passing in runs r18 (3.44% hold cells) and r20 (4.56%)
+       check, both passing on release 1.0 (run r23: 3.44% hold cells in the
+       channel, 4.57% at the top)
      - nothing
    * - m6
      - The size ceiling (1.5 x 30,000) does not protect a floorplan that holds
@@ -131,7 +131,8 @@ Findings against the plan
      - None in the limits: the partition size and outline are derived from the
        first synthesized area at 52% utilization.
      - channel floorplan check (``make place-check-tqa_channel``, in CI)
-       and ``make check-channels-tqa_channel``, which passes in run r18
+       and ``make check-channels-tqa_channel``, which passes on release 1.0
+       (run r23)
      - nothing
    * - m7
      - Two partitions and the spine left no core margin, and stock halos did not
@@ -284,7 +285,8 @@ they were written. Every fix below is in those documents.
      - serious
      - Trigger timing stated in deskewed time; 22 clocks after a carry still
        meets the limit.
-     - ``sequence``, ``workload`` (21 clocks in the sign-off of run r20)
+     - ``sequence``, ``workload`` (21 clocks in the sign-off of release 1.0,
+       run r23)
      - nothing
    * - P12
      - On overflow, rank by level put a later lower-level fall ahead of an
@@ -327,8 +329,8 @@ follow the state table.
      - serious
      - Rows in the gap, fenced to channel 2's own top stages, so that it is a
        logic channel like the spine (run r08_top_logic_gap: 3 overflows).
-     - runs r08 (3 overflows), r16 and r20 (global route clean);
-       ``make check-channels-dwarka_tqa`` fails on r20 (G3)
+     - runs r08 (3 overflows), r16, r20 and r23, release 1.0 (global route
+       clean); ``make check-channels-dwarka_tqa`` fails on r23 (G3)
      - the gap's west 810.7 um is still a plain channel 113.4 um wide
        (G3)
    * - F2
@@ -338,7 +340,8 @@ follow the state table.
      - With channel 2's stages fenced in the gap, the trial route has 3
        overflows left, on Metal5 in the gap west of ``u_ch2``'s first pins
        (run r08_top_logic_gap). They stay open until the top is routed.
-     - global route of runs r16 and r20, with no overflow left
+     - global route of runs r16, r20 and r23 (release 1.0), with no
+       overflow left
      - nothing
    * - F3
      - The plan called the 4.80 um margin one site; it is ten.
@@ -353,7 +356,7 @@ follow the state table.
      - minor
      - The plan states the measure and both figures.
      - channel floorplan check; ``make check-channels-tqa_channel`` passes
-       in run r18
+       on release 1.0 (run r23, 51.7% placed)
      - nothing
 
 Findings against the wider gap and the clock regions
@@ -383,7 +386,7 @@ cases on.
      - serious
      - Macro clock pins join the region that they face; the clock's own net
        drives only the region buffers and the few sinks of small regions.
-     - sign-off ``clocks`` on runs r16 and r20
+     - sign-off ``clocks`` on runs r16, r20 and r23 (release 1.0)
      - nothing
    * - G2
      - A clock net that feeds both region buffers and partition clock pins
@@ -392,10 +395,10 @@ cases on.
      - serious
      - With G1 the clock's own net feeds no macro pin. The trunk report is
        run on r16.
-     - clock trunk report on runs r16, r17 and r20
+     - clock trunk report on runs r16, r17, r20 and r23 (release 1.0)
      - the trunk report itself still fails on Metal2 and Metal3 wire past
-       its allowance, on 2 of 285 channel trunks (run r18) and 10 of 561
-       top trunks (run r20)
+       its allowance, on 2 of 285 channel trunks and 11 of 561 top trunks
+       of release 1.0 (run r23)
    * - G3
      - West of the fence the gap is 810.7 um long and 113.4 um wide with no
        rows and no logic (91,936 um2, against 27,289 um2 at 75.6 um), which
@@ -403,8 +406,9 @@ cases on.
        floorplan check counts the fence's rows for the whole gap and passes.
      - serious
      - Open. The channel check now judges each stretch of a channel by what
-       its rows hold and fails here, and also on the spine's east end
-       (x 2,611.7 to 3,130.6 um, rows without logic). Three floorplans were
+       its rows hold and fails here, and also on the spine's east end, where
+       rows without logic run over 598 um (x 2,512.8 to 3,130.6 um on
+       release 1.0). Three floorplans were
        tried at global route (run r19): a plain 37.8 um gap with channel 2's
        stages beside its mouth and both channels' stages in the gap did not
        converge; the third (``u_ch3`` mirrored about X, both channels'
@@ -414,7 +418,8 @@ cases on.
        spine's mouth runs at 111% of its tracks, channel 3's T4 to T5 path
        keeps 0.174 ns, one of three VDD straps misses the log SRAMs, a plain
        stretch stays at the gap's west end and the spine's grows to 936 um.
-     - ``make check-channels-dwarka_tqa``, which fails on run r20; run r19
+     - ``make check-channels-dwarka_tqa``, which fails on release 1.0 (run
+       r23); run r19
      - a floorplan that keeps every plain stretch under 40 um and routes
        as the present one does
    * - G4

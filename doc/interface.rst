@@ -111,8 +111,8 @@ Top ports
      - shift clocks
      - scan chains through the ``clk_core`` flops (bit 0), the ``clk_ro``
        flops (bit 1) and the ``clk_ring`` flops (bit 2), of 12,398, 2,078 and
-       619 flops (run r20). ``scan_out`` is 0 while ``scan_en`` is 0. While
-       ``scan_en`` and ``test_mode`` are 0, no ``scan_in`` bit reaches a
+       619 flops (release 1.0, run r23). ``scan_out`` is 0 while ``scan_en``
+       is 0. While ``scan_en`` and ``test_mode`` are 0, no ``scan_in`` bit reaches a
        register, a macro or an output, so the top's ``func`` constraints make
        the paths from ``scan_in`` false (Dwarka-TQA plan, section Clocks and
        modes).

@@ -48,8 +48,10 @@ netlist. The channel's own ``func`` constraints keep its scan inputs timed.
 Placement, the clock tree and repair read the ``func`` constraints with
 ``test_mode`` and ``scan_en`` left free, so the scan paths still get hold
 repair there. The top's timing ECO reads the ``func`` constraints as
-sign-off does. The false path was added after run r20, and no run record
-covers it yet.
+sign-off does. The false path was added after run r20 and first timed on
+r20's layout in run r22. Release 1.0 (run r23) is built with it. There the
+proof passes on the released netlists, its failing case is caught, and flat
+timing passes in every scene at both levels.
 
 Channel pipeline
 ----------------
@@ -438,10 +440,12 @@ top level                                  209          215        0
 Total                                      17,787       19,554     2,569
 ===========================  ============  ===========  =========  =========
 
-The counts are read by instance path from the top's synthesized and
-floorplan databases of run r17. The release, run r20, was built again from
-the same synthesized netlist and floorplan, and its sign-off counts the same
-17,787 synthesized cells. ``u_log``'s floorplan count holds the 508 tie
+The counts by module are read by instance path from the top's synthesized
+and floorplan databases of run r17, and were not read again since. Release
+1.0 (run r23) synthesized the top again and gives the same totals. Its
+sign-off counts 17,787 synthesized cells, and its floorplan step removes
+1,305 buffers, inserts 3,101 tie cells and reports 19,554 cells.
+``u_log``'s floorplan count holds the 508 tie
 cells of the SRAM pins. The split of ``tqa_earliest`` follows each cell of its
 synthesized netlist forward to the registers that it feeds.
 
@@ -470,9 +474,10 @@ South    ``u_ch2``, mirrored about Y, pins      top core: trigger log SRAMs alon
   ``smp2`` and ``smp3`` on its south edge. ``clk_core`` and ``rst_core_n``
   enter at the corner.
 * The spine (139.86 um) runs between the north and middle rows and carries
-  stages T1 and T2 and the buses of channels 0, 1 and 3. Its east end (x
-  2,611.7 to 3,130.6 um) holds rows but no logic, so it is a plain channel
-  there, over the specification's 40 um limit (runs r19 and r20).
+  stages T1 and T2 and the buses of channels 0, 1 and 3. Its east end holds
+  rows but no logic, so it is a plain channel there, over the
+  specification's 40 um limit (runs r19 and r20). On release 1.0 (run r23)
+  these rows run over 598 um between x 2,512.8 and 3,130.6 um.
 * The vertical channel (199.68 um) runs between the columns below the notch and
   carries channel 2's sample bus and every partition's outputs to the top core.
   The first trial global route sized it (r02): at 140 um it overflowed by
@@ -488,12 +493,13 @@ South    ``u_ch2``, mirrored about Y, pins      top core: trigger log SRAMs alon
   r08_top_logic_gap). With the routed channel's LEF, 75.6 um overflowed at the
   gap's mouth, and the 1,100 um fence that it needed left channel 2's event
   skid short of setup on ``clk_ro`` (run r15). At 113.4 um the fence holds the
-  same logic in 650 um and global routing ends clean (run r16, and again on
-  the release in run r20). The west 810.7 um of the gap is therefore a plain
+  same logic in 650 um and global routing ends clean (run r16, and again in
+  release 1.0, run r23). The west 810.7 um of the gap is therefore a plain
   channel 113.4 um wide, which misses the 40 um limit (review finding G3).
   ``make check-channels-dwarka_tqa`` fails on it and on the spine's east end
-  (runs r19 and r20). Three other floorplans were taken to global route in run
-  r19, and none converged as this one does.
+  (runs r19 and r20, and release 1.0 in run r23). Three other floorplans
+  were taken to global route in run r19, and none converged as this one
+  does.
 * The plain channel between ``u_ch1`` and the top core's SRAMs, with no top
   logic and no buses, is 30.24 um.
 * Trigger and readout pins, with ``clk_ro`` and ``rst_ro_n``, are on the
@@ -512,39 +518,50 @@ Routing over the channels
 The top routes over the four channel instances on the Metal4 and Metal5
 tracks that the channel's abstract leaves free. Each level is extracted
 alone, so the capacitance between a top wire and the channel's wires beside,
-under and over it is in neither SPEF. We measure it rather than keep the
-top's wires a track away, since the measured effect is small against the
-slack of the paths involved. ``make check-coupling`` extracts each channel
-instance again with the top's wires over it, with sign-off's OpenRCX rules,
-and adds the difference to the nets of both levels in a flat timing of the
-top (kit Liberty, slow and fast, both modes). The coupled part counts twice
+under and over it is in neither SPEF. Release 1.0 does not keep the top's
+wires a track away. We measure the coupling instead, since its effect is
+small against the slack of the paths involved. ``make check-coupling``
+extracts each channel instance again with the top's wires over it, with
+sign-off's OpenRCX rules, and adds the difference to the nets of both levels
+in a flat timing of the top (kit Liberty, slow and fast, both modes). The coupled part counts twice
 for setup and not at all for hold. The rules give a neighbour on the next
 track 0.084 fF/um on Metal4 and 0.119 fF/um on Metal5, and nothing from the
 second track on except grounded fringe.
 
-On the r20 top the check reads:
+On release 1.0 (run r23) the check reads:
 
 =======================================  ==========================================
-Channel nets gaining capacitance         538, 136 of them by 0.1 fF or more
-On the track beside a top wire           12 nets (38 within two pitches)
+Channel nets gaining capacitance         510, 142 of them by 0.1 fF or more
+On the track beside a top wire           15 nets (33 within two pitches)
 Longest run beside a top wire            176.2 um, ``u_ch3/u_input/net6218``
-                                         (+15.6 fF)
-Worst setup change on a channel net      -58 ps slow (5.587 to 5.528 ns), -20 ps fast
-Worst hold change                        -2.7 ps slow, -1.3 ps fast
-Whole top, slow ``func`` setup (0.1.4)   -0.048 ns without, -0.062 ns with
+Largest added capacitance                18.88 fF, ``u_ch1/u_input/net6218``
+Worst setup change on a channel net      -62.8 ps slow (5.586 to 5.523 ns),
+                                         -20.9 ps fast
+Worst setup change on a top net          -63.6 ps slow (``chan_scan[8]`` in
+                                         ``shift``), -25.2 ps fast
+Worst hold change                        -2.8 ps slow (a channel net), -1.1 ps
+                                         fast (a top net)
+Whole top, slow ``func`` setup (0.1.4)   +0.232 ns without and with
 =======================================  ==========================================
 
-The whole top's miss is on the path from ``scan_in[0]`` into the scan data
-pin of ``u_ch0/u_detector/last_setting_q[1]`` (run r20). The ``func``
-constraints now declare the paths from the scan inputs false (see Clocks and
-modes), and neither the coupling check nor flat timing has been run again
-with them.
+On r20 the whole top missed by -0.048 ns (-0.062 ns with the coupling), on
+the path from ``scan_in[0]`` into the scan data pin of
+``u_ch0/u_detector/last_setting_q[1]``. Release 1.0's ``func`` constraints
+declare the paths from the scan inputs false (see Clocks and modes), so that
+miss is gone. The coupling moves none of the top's worst paths, and flat
+timing passes in every scene at both levels.
 
 A net coupled to the other level by more than a quarter of its capacitance
-needs a noise analysis, which has not been made. Three channel nets are
-over that screen: ``net2115`` in ``u_ch1`` and ``u_ch3`` (the input buffer
-of ``smp_data[0]``, 27%) and ``u_ch1/u_detector/_1065_`` (1.28 fF on a
-1.3 fF net).
+needs a noise analysis, which has not been made. On release 1.0 three
+channel nets are over that screen: ``net2115`` in ``u_ch1`` and ``u_ch3``
+(the input buffer of ``smp_data[0]``, 27.1% and 27.2%) and
+``u_ch1/u_detector/_1065_`` (1.28 fF on a 1.3 fF net, 100.3%).
+
+After release 1.0 the channel LEF's Metal4 obstructions were made 0.075 um
+wider on each side, away from the channel's pins (``flow/abstract_lef.py``),
+so that the top's router keeps off the Metal4 tracks beside the channel's
+wires, where the three nets are coupled. No release has been built with it
+yet.
 
 Power
 -----
@@ -586,9 +603,11 @@ guides that hold a pin are cut to 1 um round their pins
 (``flow/trunk_guides.tcl``), so that the detailed router can't join two
 neighbouring pins below the trunk layers. The top keeps guides that span
 more than one routing cell whole, because cutting them stopped its detailed
-router (run r20). The trunk report still finds Metal2 and Metal3 wire past
-its allowance on 2 of 285 channel trunks (run r18) and 10 of 561 top trunks
-(run r20).
+router (run r20). On release 1.0 (run r23) the trunk report still finds
+Metal2 and Metal3 wire past its allowance on 2 of 285 channel trunks and 11
+of 561 top trunks. After the release each trunk's Metal4 and Metal5 guides
+were widened by one routing cell on either side, which cleared the
+channel's two in a trial reroute (run r24); no release uses it yet.
 
 Verification
 ------------
@@ -597,6 +616,6 @@ The reference model (``model/``) and the case generator were written from this
 specification, and the self-checking bench (``tb/``) apart from the RTL. The bench runs on the top with the channels as RTL. Its
 twelve runs are listed in the design review against the cases they cover;
 the workload run fills every slot of every channel and prints ``FIGURE
-slot_mcps`` and ``FIGURE latency_cycles``. In the sign-off of the release
-(run r20) every run passes, and the workload reads 137.514 million
-crossings per second per slot and 21 clocks of latency.
+slot_mcps`` and ``FIGURE latency_cycles``. In the sign-off of release 1.0
+(run r23) every run passes at both levels, and the workload reads 137.514
+million crossings per second per slot and 21 clocks of latency.
