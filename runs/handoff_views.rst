@@ -240,3 +240,56 @@ is a top register and the arcs are right. Over all 853 ``clk_ro`` sinks the
 fast insertion is 0.729 to 1.012 ns at the top's own registers and up to
 1.039 ns with the channels. The integration notes give these figures, and
 the views are not corrected.
+
+On release 1.0
+--------------
+
+Release 1.0 (run r23) was gathered in its own clean checkout, right after
+its ``make signoff``. ``make handoff`` first stopped on the generated clock
+table of the integration notes, whose insertion figures had moved by up to
+8 ps with the new top (``FAIL clocks: 12 lines differ between
+doc/integration.rst and the database``). ``make integration-tables``
+rewrote them, and the collector then refused the checkout with the edit
+uncommitted (``handoff: FAIL, the checkout has uncommitted changes``). With
+the notes committed as 011cd6e on top of a8e3078, which changes nothing
+else, it gathered the release::
+
+    Hand-off of dwarka_tqa, built from commit 011cd6efb350ee97838443b3cfce201ec783a684
+    sign-off of dwarka_tqa: PASS (version 1.6d, 44 inputs unchanged)
+    sign-off of tqa_channel: PASS (version 1.6d, 38 inputs unchanged)
+    clock trunk report of dwarka_tqa: FAIL, 561 trunks, 11 failing
+    handoff: PASS, 22 files, 246.2 MB, commit 011cd6efb350, in build/handoff
+
+The readings (``make -j2 handoff-readings``):
+
+===========================  ==========  ====================================================
+Reading                      Result      Figures
+===========================  ==========  ====================================================
+LEF with GDS, KLayout        PASS        3,140.16 x 1,924.02 um in both; 374 pins matched;
+                                         ``tqa_channel`` placed 4 times, 234 cells equal to
+                                         the channel's release GDS
+Liberty, OpenSTA             PASS        slow, typ, fast: one cell, 372 signal pins with the
+                                         LEF's names, 282 setup and 279 hold arcs
+Netlists and SPEF, flat      PASS        25 of 25 lines equal to the release's, both
+timing                                   Liberty revisions
+Port margins against         FAIL        29 port groups agree, 43 differ, none with a view
+sign-off                                 off its own timing; the views carry no derate
+===========================  ==========  ====================================================
+
+The ``clk_ro`` arcs of the fast view read 0.727 to 0.577 ns. In a session
+of the released top with the fast Liberty files, the abstract's SDC and
+``6_final.spef``, with the derates unset, ``report_clock_latency -clock
+clk_ro -include_internal_latency -digits 3`` gave::
+
+    rise -> rise
+        min     max
+      0.000   0.000 source latency
+      0.727         network latency u_log/rd_ptr_q[0]$_DFF_PN0_/CLK
+              0.566 network latency u_ch0/clk_ro
+      0.000   0.439 internal clock latency
+    ---------------
+      0.727   1.005 latency
+
+so the fault of the model writer stands as on r20, and the integration notes
+give the figures. The failing cases of the readings (``make test-handoff``)
+were not run again on this release.
