@@ -269,3 +269,13 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      -
      - 0 router violations
      -
+   * - r25_trial_diodes_wide_obstructions
+     - 9e891b7 (trial, working build folder)
+     - both
+     - GDS of both ECOs, parasitics, own checks (coupling, strict antennas, flat timing, trunks); no sign-off
+     - +0.048 top (flat, 0.1.4)
+     - 0.000
+     - +0.013 top (fast, flat, 0.1.4)
+     - 0 (global)
+     - 0 router violations
+     -

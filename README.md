@@ -92,18 +92,22 @@ Known risks of release 1.0:
 
 * The ECOs' detailed route now puts an `sg13g2_antennanp` at each gate pin
   whose router antenna ratio plus its pin's own metal reaches 90% of the
-  limit (`flow/antenna_pins.tcl`), and routes again. On the channel it
-  added five diodes in one round, the release's failing hold cell among
-  them, and routed to zero violations. The top has not been built with it.
+  limit (`flow/antenna_pins.tcl`), and routes again. In trial run r25 it
+  added 5 diodes on the channel, the release's failing hold cell among
+  them, and 26 at the top, each level routed to zero violations, and the
+  strict check passes at both levels.
 * The channel LEF's Metal4 obstructions are 0.075 um wider on each side,
   away from its pins (`flow/abstract_lef.py`), so that the top's router
   keeps off the Metal4 tracks beside the channel's wires, where the three
-  coupled nets of the screen lie. A trial build of the top on it, not a
-  release, routed its base with no overflow and no violations.
+  coupled nets of the screen lie. In trial run r25, with the top rebuilt
+  from synthesis on the new views, the coupling check passes (the longest
+  channel run beside a top wire fell from 176.2 to 2.3 um). That top has
+  less setup margin in flat timing (+0.048 ns slow with the kit's
+  Liberty, against +0.232 ns) and 18 trunk misses of 572.
 * Each clock trunk's Metal4 and Metal5 guides are one routing cell wider on
   either side (`flow/trunk_guides.tcl`). The channel's two failing trunks
   were pushed off their one-cell-wide Metal5 guide where supply via pads
-  and other trunks filled the row. A trial reroute of release 1.0's channel
+  and other trunks filled the row. A trial reroute (run r24) of release 1.0's channel
   ECO with the wider guides passed the trunk check (0 of 285) with no
   routing violations. The top has not been routed with it.
 
@@ -128,13 +132,15 @@ Each item stands in signoff/pending with its figure and cause.
   review of the best of them rejected it.
 * Strict antenna check: on release 1.0 one channel gate at a ratio of 200.5
   (limit 200), which the top's check reports again in the channel cell, and
-  one top gate at 235.0, a log SRAM's `B_ADDR[0]`. The diode rule above
-  clears the channel's; the top's awaits a build with it.
+  one top gate at 235.0, a log SRAM's `B_ADDR[0]`. With the diode rule
+  above, trial run r25 passes the check at both levels; no release has it
+  yet.
 * Coupling over the channels: three channel nets are coupled to top wires
   by more than a quarter of their capacitance (`net2115` of `u_ch1` and
   `u_ch3` at 27%, `u_ch1/u_detector/_1065_`), and no noise analysis has
   been made. The timing effect is small (setup 63.6 ps at most on a net,
-  hold 2.8 ps). The wider Metal4 obstructions above await a release.
+  hold 2.8 ps). With the wider Metal4 obstructions above, trial run r25
+  passes the screen; no release has them yet.
 * The sign-off is not complete until one `make signoff` gives SIGNOFF PASS
   at both levels and every own check passes.
 
