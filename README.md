@@ -107,9 +107,9 @@ Known risks of release 1.0:
 * Each clock trunk's Metal4 and Metal5 guides are one routing cell wider on
   either side (`flow/trunk_guides.tcl`). The channel's two failing trunks
   were pushed off their one-cell-wide Metal5 guide where supply via pads
-  and other trunks filled the row. A trial reroute (run r24) of release 1.0's channel
-  ECO with the wider guides passed the trunk check (0 of 285) with no
-  routing violations. The top has not been routed with it.
+  and other trunks filled the row. A trial reroute (run r24) of release
+  1.0's channel ECO with the wider guides passed the trunk check (0 of
+  285) with no routing violations. The top has not been routed with it.
 
 ## Open
 
