@@ -279,3 +279,13 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      - 0 (global)
      - 0 router violations
      -
+   * - r26_trial_top_trunk_guides
+     - 8ddb1c0 (trial, r25's top base, ECO variant eco2)
+     - dwarka_tqa
+     - ECO and detailed route; trunk check 17 of 572
+     -
+     -
+     -
+     -
+     - 0 router violations
+     -

@@ -109,7 +109,10 @@ Known risks of release 1.0:
   were pushed off their one-cell-wide Metal5 guide where supply via pads
   and other trunks filled the row. A trial reroute (run r24) of release
   1.0's channel ECO with the wider guides passed the trunk check (0 of
-  285) with no routing violations. The top has not been routed with it.
+  285) with no routing violations. At the top (run r26, on r25's top) it
+  left 17 of 572 misses, mostly Metal2 runs of the trees in the vertical
+  channel and two-pin links of the delay chains, which need a fix of their
+  own.
 
 ## Open
 
