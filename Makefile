@@ -127,9 +127,9 @@ $(eval $(call backend_rules,dwarka_tqa,$(CHANNEL_GDS)))
 # and its output port buffers (flow/dwarka_tqa/eco.tcl). After the detailed
 # route, flow/antenna_pins.tcl puts a diode at each gate pin that the router's
 # antenna ratio and the pin's own metal bring to 90% of the limit, and routes
-# again. Arguments: the
-# level, its ECO script, the sign-off variable that names the base layout,
-# further variables of the ECO step, and the GDS files that the level merges.
+# again. Arguments: the level, its ECO script, the sign-off variable that
+# names the base layout, further variables of the ECO step, and the GDS files
+# that the level merges.
 define eco_rules
 $(1)_ECO := $(BUILD)/$(1)/$(ORFS_RESULTS)/$(1)/eco
 $(1)_FINAL := $$($(1)_ECO)
