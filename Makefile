@@ -128,8 +128,9 @@ $(eval $(call backend_rules,dwarka_tqa,$(CHANNEL_GDS)))
 # route, flow/antenna_pins.tcl puts a diode at each gate pin that the router's
 # antenna ratio and the pin's own metal bring to 90% of the limit, and routes
 # again. Arguments: the level, its ECO script, the sign-off variable that
-# names the base layout, further variables of the ECO step, and the GDS files
-# that the level merges.
+# names the base layout, further variables of the ECO step, the GDS files
+# that the level merges, and the variables of flow/trunk_guides.tcl, which
+# both the ECO and its route step read.
 define eco_rules
 $(1)_ECO := $(BUILD)/$(1)/$(ORFS_RESULTS)/$(1)/eco
 $(1)_FINAL := $$($(1)_ECO)
@@ -140,13 +141,19 @@ $(BUILD)/$(1)/base_parasitics.done: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS
 		--out $$($(1)_BASE_SIGNOFF) -j 4
 	touch $$@
 
-$$($(1)_ECO)/5_1_grt.odb: $(BUILD)/$(1)/base_parasitics.done $$(call sources,$(1)_eco,$(2) flow/trunk_guides.tcl)
+# The trunk guide variables are written to a file, so that the stamps
+# follow them too.
+$$(shell mkdir -p $(BUILD)/stamps)
+$$(file >$(BUILD)/stamps/$(1)_trunk_guides.vars,$(6))
+$$($(1)_ECO)/5_1_grt.odb: $(BUILD)/$(1)/base_parasitics.done \
+		$$(call sources,$(1)_eco,$(2) flow/trunk_guides.tcl $(BUILD)/stamps/$(1)_trunk_guides.vars)
 	mkdir -p $$($(1)_ECO)
-	$$(call orfs_backend,$(1)) FLOW_VARIANT=eco $(4) run RUN_SCRIPT=$(TQA_ROOT)/$(2) \
+	$$(call orfs_backend,$(1)) FLOW_VARIANT=eco $(4) $(6) run RUN_SCRIPT=$(TQA_ROOT)/$(2) \
 		RUN_LOG_NAME_STEM=5_0_eco ECO_SPEF_DIR=$(TQA_ROOT)/$$($(1)_BASE_SIGNOFF)/parasitics
 
-$$($(1)_ECO)/5_route.odb: $$($(1)_ECO)/5_1_grt.odb $$(call sources,$(1)_eco_route,flow/antenna_pins.tcl)
-	$$(call orfs_backend,$(1)) FLOW_VARIANT=eco POST_DETAIL_ROUTE_TCL=$(TQA_ROOT)/flow/antenna_pins.tcl \
+$$($(1)_ECO)/5_route.odb: $$($(1)_ECO)/5_1_grt.odb $$(call sources,$(1)_eco_route,flow/antenna_pins.tcl \
+		flow/trunk_guides.tcl $(BUILD)/stamps/$(1)_trunk_guides.vars)
+	$$(call orfs_backend,$(1)) FLOW_VARIANT=eco POST_DETAIL_ROUTE_TCL=$(TQA_ROOT)/flow/antenna_pins.tcl $(6) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $$($(1)_ECO)/6_final.odb: $$($(1)_ECO)/5_route.odb
@@ -176,7 +183,8 @@ eco_corners = CORNERS="slow fast slow_platform fast_platform" \
 	FAST_PLATFORM_LIB_FILES="$(call ECO_LIB,$(PLATFORM_LIBS),fast_1p32V_m40C,fast,$(1))"
 
 $(eval $(call eco_rules,tqa_channel,flow/tqa_channel/eco_hold.tcl,FINAL,$(call eco_corners,),))
-$(eval $(call eco_rules,dwarka_tqa,flow/dwarka_tqa/eco.tcl,FINAL,$(call eco_corners,top),$(CHANNEL_GDS)))
+$(eval $(call eco_rules,dwarka_tqa,flow/dwarka_tqa/eco.tcl,FINAL,$(call eco_corners,top),$(CHANNEL_GDS),\
+	TRUNK_GUIDES_KEEP_RUNS=1 TRUNK_GUIDES_PIN_ENDS=1))
 
 # VIEWS OF A LEVEL
 # flow/abstract.tcl writes a level's LEF and its Liberty view for one corner

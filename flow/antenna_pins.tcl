@@ -78,6 +78,44 @@ foreach layer [$tech getLayers] {
 }
 set lowest_layer [[$tech findRoutingLayer 1] getName]
 
+# TRUNKS AFTER THE FLOW'S ANTENNA REPAIR
+# The flow's repair after the detailed route routes each net that it gives a
+# diode from a fresh global route, whose guides undo a trunk's cut lower
+# guides (clk_ro ran 36 um on Metal2 and Metal3 in run r26). A trunk whose
+# Metal4 or Metal5 guides are again one routing cell wide gets its guides
+# cut anew and is routed again.
+set grid_x [[$block getGCellGrid] getGridX]
+set grid_y [[$block getGCellGrid] getGridY]
+set cell_size [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+set row_size [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+set fresh {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+  foreach guide [$net getGuides] {
+    set layer [$guide getLayer]
+    if {[$layer getName] ni {Metal4 Metal5}} continue
+    set box [$guide getBox]
+    set across [expr {[$layer getDirection] eq "HORIZONTAL" ? [$box dy] : [$box dx]}]
+    if {$across <= [expr {[$layer getDirection] eq "HORIZONTAL" ? $row_size : $cell_size}]} {
+      lappend fresh $net
+      break
+    }
+  }
+}
+if {[llength $fresh] > 0} {
+  set ::trunk_guides_nets $fresh
+  source $::env(TQA_ROOT)/flow/trunk_guides.tcl
+  unset ::trunk_guides_nets
+  foreach net $fresh {
+    puts "antenna_pins.tcl: trunk [$net getName] routed again on cut guides"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$::all_args
+}
+
 # ROUNDS
 # Each round reads the router's ratio of every gate pin on each metal layer
 # from the checker's full report. A layer whose required ratio is above the

@@ -341,12 +341,36 @@ estimate_parasitics -global_routing
 # read the base's worst setup path (-0.447 ns in sign-off) as met, so setup
 # is repaired to 0.5 ns here, and slew and load to 40% under their limits:
 # at 20% a long-wire buffer still drove 8 pins to 1.113 ns (run r16).
+# The cells on the clock trunks stay where they are: in r26 the legaliser
+# moved a tree buffer of the vertical channel by 8 um here, and the
+# incremental route that follows gave its trunk a 137 um run on Metal2.
+set tree_held {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend tree_held $inst
+    }
+  }
+}
+puts "eco.tcl: [llength $tree_held] cells on clock trunks held"
+if {[llength $tree_held] == 0} {
+  error "eco.tcl: no cell on a clock trunk"
+}
 global_route -start_incremental
 repair_design -slew_margin 40 -cap_margin 40 -verbose
 repair_timing -setup -setup_margin 0.5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.08 -setup_margin 0 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
+foreach inst $tree_held {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 estimate_parasitics -global_routing
 eco_slack "after repair at global route"
 
@@ -364,8 +388,7 @@ check_placement
 # The top's global route runs some trunks below Metal4 over several routing
 # cells round the gaps. Cut at their pins, one of them lost its joint and
 # the detailed router stopped (DRT-0218, third ECO of run r20), so the top
-# keeps such guides whole.
-set ::trunk_guides_keep_runs 1
+# keeps such guides whole (TRUNK_GUIDES_KEEP_RUNS in the Makefile).
 source $::env(TQA_ROOT)/flow/trunk_guides.tcl
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
