@@ -142,6 +142,58 @@ foreach inst [$block getInsts] {
 }
 puts "eco.tcl: $moved_roots gated tree roots moved"
 
+# SHORT TRUNK LINKS
+# The tree builder strings delay buffers and single-load tree buffers
+# diagonally across neighbouring rows. Such a two-pin link of a few
+# micrometres is routed on Metal2 and Metal3 only, and ten of them took 10.0
+# to 12.3 um there (run r27), over the trunk report's stub allowance of 5 um
+# a pin. Each buffer that a two-pin trunk within 30 um feeds moves beside its
+# driver in the driver's row, on the side that faces it, chains in order
+# from their heads. The legaliser finds each a site.
+set links [dict create]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+  if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
+  set driver ""
+  set load ""
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    if {[$iterm isInputSignal]} { set load [$iterm getInst] }
+  }
+  if {$driver eq "" || $load eq ""} continue
+  lassign [$driver getLocation] x0 y0
+  lassign [$load getLocation] x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) > 30 * [$block getDbUnitsPerMicron]} continue
+  dict set links [$load getName] [list $load $driver]
+}
+set moved_links 0
+while {[dict size $links] > 0} {
+  set placed_now 0
+  dict for {name link} $links {
+    lassign $link load driver
+    if {[dict exists $links [$driver getName]]} continue
+    set box [$driver getBBox]
+    lassign [$load getLocation] x y
+    if {$x + [[$load getMaster] getWidth] / 2 >= ([$box xMin] + [$box xMax]) / 2} {
+      set x [$box xMax]
+    } else {
+      set x [expr {[$box xMin] - [[$load getMaster] getWidth]}]
+    }
+    $load setPlacementStatus PLACED
+    $load setOrient [$driver getOrient]
+    $load setLocation $x [$box yMin]
+    dict unset links $name
+    incr placed_now
+    incr moved_links
+  }
+  if {$placed_now == 0} {
+    error "eco.tcl: short trunk links form a loop"
+  }
+}
+puts "eco.tcl: $moved_links buffers moved beside their drivers on short trunk links"
+
 # PARTITION PINS
 # The signal pins of every channel copy in one direction, each with its net
 # on the top's side.
@@ -300,6 +352,28 @@ foreach inst $held {
 }
 check_placement
 
+# TREE HELD
+# The cells on the clock trunks stay where they are from here on. In runs
+# r26 and r27 a tree buffer of the vertical channel moved by 8 um in a later
+# legalisation, and the incremental route that followed gave its trunk a
+# 137 um run on Metal2.
+set tree_held {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend tree_held $inst
+    }
+  }
+}
+puts "eco.tcl: [llength $tree_held] cells on clock trunks held"
+if {[llength $tree_held] == 0} {
+  error "eco.tcl: no cell on a clock trunk"
+}
+
 # GLOBAL ROUTE AGAIN
 # As in the channel's ECO, every signal wire goes and the top is routed again
 # from global route with the flow's settings, so that no trunk loses its rule
@@ -341,36 +415,18 @@ estimate_parasitics -global_routing
 # read the base's worst setup path (-0.447 ns in sign-off) as met, so setup
 # is repaired to 0.5 ns here, and slew and load to 40% under their limits:
 # at 20% a long-wire buffer still drove 8 pins to 1.113 ns (run r16).
-# The cells on the clock trunks stay where they are: in r26 the legaliser
-# moved a tree buffer of the vertical channel by 8 um here, and the
-# incremental route that follows gave its trunk a 137 um run on Metal2.
-set tree_held {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend tree_held $inst
-    }
-  }
-}
-puts "eco.tcl: [llength $tree_held] cells on clock trunks held"
-if {[llength $tree_held] == 0} {
-  error "eco.tcl: no cell on a clock trunk"
-}
 global_route -start_incremental
 repair_design -slew_margin 40 -cap_margin 40 -verbose
 repair_timing -setup -setup_margin 0.5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.08 -setup_margin 0 -verbose
 detailed_placement
+# The legaliser moves a repeater that the repair put over a partition onto
+# the nearest row, up to 344 um away, and in run r29 the buffer ahead of one
+# such move drove 696 um at 1.198 ns of slew in sign-off (limit 1 ns). Slew
+# and load are repaired once more on the legalised places.
+repair_design -slew_margin 40 -cap_margin 40 -verbose
+detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
-foreach inst $tree_held {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 estimate_parasitics -global_routing
 eco_slack "after repair at global route"
 
@@ -390,6 +446,11 @@ check_placement
 # the detailed router stopped (DRT-0218, third ECO of run r20), so the top
 # keeps such guides whole (TRUNK_GUIDES_KEEP_RUNS in the Makefile).
 source $::env(TQA_ROOT)/flow/trunk_guides.tcl
+foreach inst $tree_held {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 # CONSTRAINTS

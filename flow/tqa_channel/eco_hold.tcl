@@ -103,6 +103,54 @@ foreach pin $leftovers {
   puts "eco_hold.tcl: delay cell at $pin"
 }
 
+# SRAM INPUT SLEW
+# Every wire is routed again below, which moves slews by a few picoseconds.
+# After such a route sign-off read 0.5962 ns at a log SRAM's A_DIN[19],
+# 236 um from the delay cell that drives it, against the SRAM's limit of
+# 0.5952 ns (run r29), where the base's route had read under 90% of it.
+# repair_design cannot run on this database (RSZ-0074). Each SRAM input
+# that a delay cell drives from over 100 um away, or whose slew is over 90%
+# of the limit in any scene, gets a buffer beside it. The limit is the
+# smallest max_transition of the SRAM's slow Liberty.
+set sram_limit {}
+foreach lib $::env(SLOW_LIB_FILES) {
+  if {![string match *RM_IHPSG13_* [file tail $lib]]} continue
+  set file [open $lib]
+  foreach value [regexp -all -inline {max_transition\s*:\s*"?([0-9.]+)} [read $file]] {
+    if {[string is double -strict $value] && ($sram_limit eq "" || $value < $sram_limit)} {
+      set sram_limit $value
+    }
+  }
+  close $file
+}
+if {$sram_limit eq ""} {
+  error "eco_hold.tcl: no max_transition in the SRAM's slow Liberty"
+}
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    set driver [[$iterm getNet] getFirstOutput]
+    set far_delay_cell 0
+    if {$driver ne "NULL" && [string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]} {
+      lassign [$iterm getAvgXY] found x y
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set far_delay_cell [expr {abs($x - $driver_x) + abs($y - $driver_y) > 100 * [$block getDbUnitsPerMicron]}]
+    }
+    if {!$far_delay_cell && $slew <= 0.9 * $sram_limit} continue
+    set box [$iterm getBBox]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
+      -buffer_name sram_input \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMax]]]
+    incr sram_buffers
+    puts [format "eco_hold.tcl: buffer at %s, slew %.4f ns (limit %.4f)" [get_full_name $pin] $slew $sram_limit]
+  }
+}
+puts "eco_hold.tcl: $sram_buffers buffers at SRAM inputs"
+
 # New and resized cells are the ones the legaliser may move.
 set changed {}
 foreach inst [$block getInsts] {
