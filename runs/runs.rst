@@ -289,3 +289,43 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      -
      - 0 router violations
      -
+   * - r27_trial_top_trunk_eco
+     - 440a857 (trial, r25's top base, ECO variant eco3)
+     - dwarka_tqa
+     - ECO and detailed route; trunk check 12 of 572
+     -
+     -
+     -
+     -
+     - 0 router violations
+     -
+   * - r28_top_central_column_trial
+     - 7aaf0b1 (trial, branch g3-column)
+     - both
+     - channel base variant routed; top through the tree and global route twice (c1728d3 for the second tree), four GRT-0273 in each incremental route after repair
+     - +0.014 channel (base, flow extraction), -2.100 top (global route, -2.702 second tree)
+     - -76.5 top (global route)
+     - +0.005 channel (fast, base, no ECO), +0.050 top (fast, tree)
+     - 158 after 10 rounds, 0 after 54 (first pass)
+     - 0 channel router violations
+     - 361,361 channel, 447,055 top after the tree
+   * - r29_release_attempts_1_1
+     - 8c7d1b2 (attempt A) and 440a857 (attempt B, stopped in the top's ECO route)
+     - both
+     - attempt A: ``make signoff`` to its end, SIGNOFF FAIL at both levels (electrical; levels and record at the top), own checks (trunks top, channels, coupling fail)
+     - +0.092 channel, +0.397 top
+     - 0.000
+     - +0.040 channel, +0.058 top (fast)
+     - 0 (global)
+     - 0 (drc passed)
+     - 361,316 channel, 473,270 top
+   * - r30_trial_slew_and_trunk_fixes
+     - working tree after 440a857 (trial, working build folder)
+     - both
+     - channel ECO to GDS with sign-off parasitics, electrical and slack; top ECO variant eco4 on r25's base
+     - +0.105 channel
+     -
+     - +0.054 channel
+     -
+     - 0 router violations (channel)
+     -

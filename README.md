@@ -90,60 +90,65 @@ Known risks of release 1.0:
 
 ## Changes after release 1.0
 
-* The ECOs' detailed route now puts an `sg13g2_antennanp` at each gate pin
+No release has these yet. A full `make signoff` of commit 8c7d1b2 (attempt
+A of run r29), which holds the first three, failed sign-off, and the last
+three answer it.
+
+* The ECOs' detailed route puts an `sg13g2_antennanp` at each gate pin
   whose router antenna ratio plus its pin's own metal reaches 90% of the
-  limit (`flow/antenna_pins.tcl`), and routes again. In trial run r25 it
-  added 5 diodes on the channel, the release's failing hold cell among
-  them, and 26 at the top, each level routed to zero violations, and the
-  strict check passes at both levels.
+  limit (`flow/antenna_pins.tcl`), and routes again. In attempt A the
+  strict antenna check passes at both levels.
 * The channel LEF's Metal4 obstructions are 0.075 um wider on each side,
-  away from its pins (`flow/abstract_lef.py`), so that the top's router
-  keeps off the Metal4 tracks beside the channel's wires, where the three
-  coupled nets of the screen lie. In trial run r25, with the top rebuilt
-  from synthesis on the new views, the coupling check passes (the longest
-  channel run beside a top wire fell from 176.2 to 2.3 um). That top has
-  less setup margin in flat timing (+0.048 ns slow with the kit's
-  Liberty, against +0.232 ns) and 18 trunk misses of 572.
+  away from its pins (`flow/abstract_lef.py`), to keep the top's router off
+  the tracks beside the channel's wires. In trial r25 the coupling check
+  passed. In attempt A the largest added fraction is 22.1%, under the
+  screen, but the check fails its own cross-check on `u_ch2`, where one
+  channel net runs 41.7 um beside a top wire.
 * Each clock trunk's Metal4 and Metal5 guides are one routing cell wider on
-  either side (`flow/trunk_guides.tcl`). The channel's two failing trunks
-  were pushed off their one-cell-wide Metal5 guide where supply via pads
-  and other trunks filled the row. A trial reroute (run r24) of release
-  1.0's channel ECO with the wider guides passed the trunk check (0 of
-  285) with no routing violations. At the top (run r26, on r25's top) it
-  left 17 of 572 misses, mostly Metal2 runs of the trees in the vertical
-  channel and two-pin links of the delay chains, which need a fix of their
-  own.
+  either side (`flow/trunk_guides.tcl`). The channel's trunk check passes
+  (0 of 285 in trial r24 and in attempt A). The top still has misses (7 of
+  572 in attempt A).
+* The top's ECO holds the cells of the clock trunks in place, cuts each
+  trunk pin's lower guides round its end that faces the net's nearest other
+  pin, and moves each buffer of a short two-pin trunk link beside its
+  driver. After the flow's antenna repair, `flow/antenna_pins.tcl` cuts the
+  guides of any trunk that the repair rerouted again and routes it anew
+  (`clk_ro`). Trial r27 had 12 of 572 top misses with the first three of
+  these; run r30 tries them all.
+* The channel's hold ECO puts a buffer beside each SRAM input that a delay
+  cell drives from over 100 um, or whose slew is within 10% of the SRAM's
+  limit. Attempt A failed sign-off on such a pin (`u_ring/u_ram/u_ram_lo/
+  A_DIN[19]`, 0.5962 ns against 0.5952 ns). The channel ECO of run r30
+  passes sign-off's electrical and slack checks (setup +0.105 ns, hold
+  +0.054 ns).
+* The top's ECO repairs slew and load once more after its last
+  legalisation, which moves repeaters off the partitions by up to 344 um.
+  Attempt A failed sign-off on one such chain (1.198 ns against 1 ns at
+  `g_deskew[0].u_deskew/wire14522/A`).
 
 ## Open
 
 Each item stands in signoff/pending with its figure and cause.
 
-* Clock trunks: 2 of 285 channel trunk nets and 11 of 561 top trunk nets
-  carry Metal2 and Metal3 wire past the report's allowance. Cutting the
-  trunks' lower guides to their pins (flow/trunk_guides.tcl) removed the
-  short links between neighbouring tree buffers that made most of the
-  earlier misses (14 and 56). Left are Metal3 runs that the global router
-  itself drew off the trunk layers round the gaps, which the top keeps
-  because cutting them stopped the detailed router (run r20), two-pin links
-  of 10.1 to 12.8 um against 10 um of stubs, two Metal2 and Metal3 links of
-  about 21 um, and in the channel two Metal3 runs of 46 and 53 um outside
-  any guide.
+* Clock trunks: release 1.0 has 2 of 285 channel and 11 of 561 top trunk
+  nets with Metal2 and Metal3 wire past the report's allowance. The
+  channel passes with the wider guides, and the top's remaining misses are
+  trees whose buffers moved in the ECO and two-pin links between delay
+  buffers in neighbouring rows (runs r27, r29 and r30).
 * Plain channels (review finding G3): the gap under `u_ch3` is 113.4 um
   wide with no rows in its west 810.7 um, and the spine's east end holds
-  rows without logic over 598 um. Three floorplans were tried at global
-  route (runs r19 and r21); none routed as the present one does, and the
-  review of the best of them rejected it.
-* Strict antenna check: on release 1.0 one channel gate at a ratio of 200.5
-  (limit 200), which the top's check reports again in the channel cell, and
-  one top gate at 235.0, a log SRAM's `B_ADDR[0]`. With the diode rule
-  above, trial run r25 passes the check at both levels; no release has it
-  yet.
-* Coupling over the channels: three channel nets are coupled to top wires
-  by more than a quarter of their capacitance (`net2115` of `u_ch1` and
-  `u_ch3` at 27%, `u_ch1/u_detector/_1065_`), and no noise analysis has
-  been made. The timing effect is small (setup 63.6 ps at most on a net,
-  hold 2.8 ps). With the wider Metal4 obstructions above, trial run r25
-  passes the screen; no release has them yet.
+  rows without logic over 598 um. Four floorplans were tried at global
+  route (runs r19, r21 and r28). The last puts each partition's pins on its
+  short edge beside a central logic column, which removes both stretches,
+  but it missed T5 to T6 by 2.1 ns and lost four trunk rules at the gap's
+  mouth. It stays on branch `g3-column`.
+* Strict antennas and the coupling screen: release 1.0 fails both. Attempt
+  A passes the strict check, and its coupling check fails only its own
+  cross-check on `u_ch2`, which has not been traced yet.
+* Sign-off: attempt A (run r29) failed `electrical` at both levels and
+  `record` at the top. The fixes above are tried in run r30. A new release
+  also has to record its figures in runs/signoff.csv (`signoff run
+  --record`).
 * The sign-off is not complete until one `make signoff` gives SIGNOFF PASS
   at both levels and every own check passes.
 
