@@ -418,8 +418,14 @@ cases on.
        spine's mouth runs at 111% of its tracks, channel 3's T4 to T5 path
        keeps 0.174 ns, one of three VDD straps misses the log SRAMs, a plain
        stretch stays at the gap's west end and the spine's grows to 936 um.
+       A fourth floorplan (run r28, branch ``g3-column``) puts each
+       partition's pins on its short edge beside a central logic column,
+       with the spine and the gap as 30.24 um plain channels. The channel
+       check passes on both, but T5 to T6 missed by 2.1 ns after the repair
+       at global route and four trunk rules were lost at the gap's mouth, so
+       it had no review and was not taken on.
      - ``make check-channels-dwarka_tqa``, which fails on release 1.0 (run
-       r23); run r19
+       r23); runs r19 and r28
      - a floorplan that keeps every plain stretch under 40 um and routes
        as the present one does
    * - G4
