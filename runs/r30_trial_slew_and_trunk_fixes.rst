@@ -51,6 +51,35 @@ flow variant ``eco4`` on r25's routed base with r25's channel views::
 
 The ECO's own report after its repair at global route still lists slew
 over the limit at three pins of the scan enable's fanout (up to 1.09 ns),
-on the global router's estimate.
+on the global router's estimate. The first route at four threads was
+stopped and the route step ran again at twelve, through fill and the
+final report::
 
-Not run: the channel's own checks, the rest of sign-off at either level.
+    antenna_pins.tcl: trunk clk_ro routed again on cut guides
+    antenna_pins.tcl: 28 diodes in 1 rounds
+    clock_trunks dwarka_tqa: FAIL, 572 trunks, 7 failing
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    figures: period_ns=7.272 setup_slack_ns=0.096689 hold_slack_ns=0.07305
+
+=====================================  ============  ============  ============
+Top                                    r27           attempt A     r30
+=====================================  ============  ============  ============
+Sign-off electrical                                  17 of 19      19 of 19
+Trunk misses                           12 of 572     7 of 572      7 of 572
+Trees with runs off the trunk layers   2             3             2
+Two-pin links over 10 um               10            3             4
+``clk_ro``                             pass          18.6 um       55.5 um
+=====================================  ============  ============  ============
+
+The vertical channel's trees pass, and six of the ten links of r27 do. Left
+are ``clk_ro``, whose two diodes from the flow's antenna repair stand 1 and
+57 um from its buffer and join it below Metal4 (55.5 um), the trees
+``clknet_1_0_2_clk_ro_spine13492_regs`` and ``clknet_1_1_0_clk_ring``
+(39.8 and 27.4 um), and four links, two of them delay buffers that the
+legaliser could not put beside their drivers (``delaynet_25_clk_ro``
+43.5 um, ``g_deskew[3]`` ``delaynet_102`` 24.9 um). Setup at sign-off's
+extraction is +0.097 ns on this base (r25), against +0.397 ns in attempt A.
+
+Not run: the channel's own checks, and the rest of sign-off and the own
+checks at the top.

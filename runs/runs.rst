@@ -322,10 +322,10 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
    * - r30_trial_slew_and_trunk_fixes
      - working tree after 440a857 (trial, working build folder)
      - both
-     - channel ECO to GDS with sign-off parasitics, electrical and slack; top ECO variant eco4 on r25's base
-     - +0.105 channel
+     - channel ECO to GDS with sign-off parasitics, electrical and slack; top ECO variant eco4 on r25's base to its final report, electrical and slack; top trunk check 7 of 572
+     - +0.105 channel, +0.097 top
      -
-     - +0.054 channel
+     - +0.054 channel, +0.073 top
      -
-     - 0 router violations (channel)
+     - 0 router violations
      -
