@@ -114,7 +114,8 @@ three answer it.
   driver. After the flow's antenna repair, `flow/antenna_pins.tcl` cuts the
   guides of any trunk that the repair rerouted again and routes it anew
   (`clk_ro`). Trial r27 had 12 of 572 top misses with the first three of
-  these; run r30 tries them all.
+  these, and run r30 with all of them 7 of 572, among them `clk_ro`, whose
+  diodes from the flow's antenna repair stand up to 57 um from its buffer.
 * The channel's hold ECO puts a buffer beside each SRAM input that a delay
   cell drives from over 100 um, or whose slew is within 10% of the SRAM's
   limit. Attempt A failed sign-off on such a pin (`u_ring/u_ram/u_ram_lo/
@@ -124,7 +125,8 @@ three answer it.
 * The top's ECO repairs slew and load once more after its last
   legalisation, which moves repeaters off the partitions by up to 344 um.
   Attempt A failed sign-off on one such chain (1.198 ns against 1 ns at
-  `g_deskew[0].u_deskew/wire14522/A`).
+  `g_deskew[0].u_deskew/wire14522/A`). The top ECO of run r30 passes
+  sign-off's electrical and slack checks (setup +0.097 ns, hold +0.073 ns).
 
 ## Open
 
@@ -132,9 +134,9 @@ Each item stands in signoff/pending with its figure and cause.
 
 * Clock trunks: release 1.0 has 2 of 285 channel and 11 of 561 top trunk
   nets with Metal2 and Metal3 wire past the report's allowance. The
-  channel passes with the wider guides, and the top's remaining misses are
-  trees whose buffers moved in the ECO and two-pin links between delay
-  buffers in neighbouring rows (runs r27, r29 and r30).
+  channel passes with the wider guides. The top keeps 7 of 572 in run r30:
+  `clk_ro` with far antenna diodes, two trees and four two-pin links
+  (runs r27, r29 and r30).
 * Plain channels (review finding G3): the gap under `u_ch3` is 113.4 um
   wide with no rows in its west 810.7 um, and the spine's east end holds
   rows without logic over 598 um. Four floorplans were tried at global
@@ -146,8 +148,9 @@ Each item stands in signoff/pending with its figure and cause.
   A passes the strict check, and its coupling check fails only its own
   cross-check on `u_ch2`, which has not been traced yet.
 * Sign-off: attempt A (run r29) failed `electrical` at both levels and
-  `record` at the top. The fixes above are tried in run r30. A new release
-  also has to record its figures in runs/signoff.csv (`signoff run
+  `record` at the top. With the fixes above both levels pass `electrical`
+  and `slack` in run r30, but no full `make signoff` has run on them. A new
+  release also has to record its figures in runs/signoff.csv (`signoff run
   --record`).
 * The sign-off is not complete until one `make signoff` gives SIGNOFF PASS
   at both levels and every own check passes.
