@@ -353,3 +353,10 @@ antennas, coupling), and the test cases of the channel check
 (``tests/checks/move_log_srams.py``) still expect the 30.24 um channel. The
 documents (plan, integration notes, review table, README) describe the
 present floorplan and were not changed.
+
+Picture
+-------
+
+``runs/r28_dwarka_tqa.png`` is the top of the second tree at global route
+(``5_1_grt.odb``, no fill), drawn by ``scripts/layout_picture.py``. The
+column's cells cluster round the pin groups and the gap's mouth.

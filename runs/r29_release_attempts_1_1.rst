@@ -82,4 +82,8 @@ wires where the design rules' coupling gives 5.76 fF. Most of it is on
 ``u_ch2/smp_data[39]``, beside a top wire for 41.7 um (2.3 um at most in
 trial r25). That run was not traced further.
 
+``runs/r29_dwarka_tqa.png`` is attempt A's top, drawn by
+``scripts/layout_picture.py`` from its final database. The floorplan is
+release 1.0's.
+
 Not run: the hand-off and its readings. Attempt B reached no sign-off.
