@@ -104,14 +104,14 @@ foreach pin $leftovers {
 }
 
 # SRAM INPUT SLEW
-# Every wire is routed again below, which moves slews by a few picoseconds.
-# After such a route sign-off read 0.5962 ns at a log SRAM's A_DIN[19],
-# 236 um from the delay cell that drives it, against the SRAM's limit of
-# 0.5952 ns (run r29), where the base's route had read under 90% of it.
-# repair_design cannot run on this database (RSZ-0074). Each SRAM input
-# that a delay cell drives from over 100 um away, or whose slew is over 90%
-# of the limit in any scene, gets a buffer beside it. The limit is the
-# smallest max_transition of the SRAM's slow Liberty.
+# The hold repair can put a delay cell far from the SRAM pin that it feeds,
+# and its new net has no extracted parasitics here: this stage read 0.374 ns
+# at a log SRAM's A_DIN[19] 236 um from such a cell (run r30), where sign-off
+# read 0.5962 ns after the route, against the SRAM's limit of 0.5952 ns (run
+# r29). repair_design cannot run on this database (RSZ-0074). Each SRAM
+# input that a delay cell drives from over 100 um away, or whose slew is
+# over 90% of the limit in any scene, gets a buffer beside it. The limit is
+# the smallest max_transition of the SRAM's slow Liberty.
 set sram_limit {}
 foreach lib $::env(SLOW_LIB_FILES) {
   if {![string match *RM_IHPSG13_* [file tail $lib]]} continue
