@@ -27,9 +27,13 @@ CONTEXT_UM = 2.0
 # out, because the net's driver makes up such a charge within the edge.
 RATIO_LIMIT = 0.25
 RATIO_FLOOR_FF = 1.0
-# Beside a top wire, the extractor must add at least three quarters of the
-# rules' coupling: the neighbour takes away some of the net's fringe, and the
-# rules' largest coupling is 7% over that of a wire over Metal3.
+# Beside a top wire, the extractor's coupling to the other level must be at
+# least three quarters of the rules' coupling: the rules' largest coupling is
+# 7% over that of a wire over Metal3. The extractor's whole addition is not
+# compared, since the neighbour takes over part of the net's fringe to
+# ground: on the top of run r29, u_ch2/smp_data[39] beside a top wire for
+# 41.7 um gained 5.19 fF of coupling but 4.12 fF in all, and the check failed
+# on u_ch2 (4.32 fF added against 5.76 fF by the rules, 5.38 fF coupled).
 EXTRACTOR_TOLERANCE = 0.25
 EXTRACTOR_FLOOR_FF = 1.0
 
@@ -321,12 +325,14 @@ for inst in copies:
     # The rules' coupling is part of what the extractor adds, and both agree
     # only if the instance's transform was taken the same way in each.
     ruled = sum(figures["coupling"] for net, figures in beside.items() if net.startswith(prefix))
-    extracted = sum(added[net][0] for net, figures in beside.items() if net.startswith(prefix) and figures["length"])
+    nets_beside = [net for net, figures in beside.items() if net.startswith(prefix) and figures["length"]]
+    extracted = sum(added[net][0] for net in nets_beside)
+    coupled = sum(added[net][1] for net in nets_beside)
     print(f"{name}: {len(fragments[name])} top nets over it; beside its nets the rules give {ruled * slow_scale:.2f} fF "
-          f"of coupling and the extractor adds {extracted * slow_scale:.2f} fF")
-    if ruled > EXTRACTOR_FLOOR_FF and extracted < (1 - EXTRACTOR_TOLERANCE) * ruled:
-        fail(f"{name}: the extractor adds {extracted * slow_scale:.2f} fF beside top wires, "
-             f"less than the rules' {ruled * slow_scale:.2f} fF of coupling")
+          f"of coupling and the extractor {coupled * slow_scale:.2f} fF ({extracted * slow_scale:.2f} fF added in all)")
+    if ruled > EXTRACTOR_FLOOR_FF and coupled < (1 - EXTRACTOR_TOLERANCE) * ruled:
+        fail(f"{name}: the extractor gives {coupled * slow_scale:.2f} fF of coupling beside top wires, "
+             f"less than the rules' {ruled * slow_scale:.2f} fF")
 
 
 # ADDED CAPACITANCE BY NET
