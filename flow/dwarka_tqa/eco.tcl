@@ -142,57 +142,209 @@ foreach inst [$block getInsts] {
 }
 puts "eco.tcl: $moved_roots gated tree roots moved"
 
+# CLOCK TRUNKS
+# The nets that the flow's tree step gave the rule clock_trunk.
+proc trunk_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+# FREE SITES
+# The rows' site segments and the cells in each row, by the row's lower
+# edge. free_spot finds the place on a free run of sites, within a window
+# round a target point, that brings the given pin of a cell nearest that
+# point, in the row's own orientation: {cost x y orientation}, or an empty
+# string where the window has no free run wide enough. The cost counts a
+# step across the rows four times: in trial r31, which counted both alike,
+# seven buffers went to the row beside their drivers' outputs, and the
+# router joined each with 10.1 to 12.7 um of Metal2 and Metal3. put_cell puts
+# the cell there and locks it, so that the legaliser moves the new cells
+# round it rather than it.
+set site_rows [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend site_rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set row_cells [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc free_spot {inst pin_name target_x target_y reach_x reach_y} {
+  global site_rows row_cells
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set pin_box [[$master findMTerm $pin_name] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set name [$inst getName]
+  set best ""
+  dict for {y segments} $site_rows {
+    if {abs($y - $target_y) > $reach_y} continue
+    set taken {}
+    if {[dict exists $row_cells $y]} {
+      foreach cell [dict get $row_cells $y] {
+        if {[lindex $cell 2] ne $name} {
+          lappend taken [lrange $cell 0 1]
+        }
+      }
+    }
+    set taken [lsort -integer -index 0 $taken]
+    foreach segment $segments {
+      lassign $segment row_x0 row_x1 orient site
+      set y_pin [expr {$orient eq "MX" ? $y + $height - $pin_y : $y + $pin_y}]
+      set x0 [expr {max($row_x0, $target_x - $reach_x)}]
+      set x1 [expr {min($row_x1, $target_x + $reach_x)}]
+      set gaps {}
+      set cursor $x0
+      foreach span $taken {
+        lassign $span a b
+        if {$b <= $cursor} continue
+        if {$a >= $x1} break
+        if {$a > $cursor} { lappend gaps [list $cursor $a] }
+        set cursor $b
+      }
+      if {$cursor < $x1} { lappend gaps [list $cursor $x1] }
+      foreach gap $gaps {
+        lassign $gap a b
+        # Sites are counted from the row's start.
+        set first [expr {$row_x0 + (($a - $row_x0 + $site - 1) / $site) * $site}]
+        set last [expr {$row_x0 + (($b - $width - $row_x0) / $site) * $site}]
+        if {$last < $first} continue
+        set x [expr {$row_x0 + round(double($target_x - $pin_x - $row_x0) / $site) * $site}]
+        set x [expr {min(max($x, $first), $last)}]
+        set cost [expr {abs($x + $pin_x - $target_x) + 4 * abs($y_pin - $target_y)}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $x $y $orient]
+        }
+      }
+    }
+  }
+  return $best
+}
+proc put_cell {inst spot} {
+  global row_cells
+  lassign $spot cost x y orient
+  set name [$inst getName]
+  if {[$inst isPlaced]} {
+    set old [[$inst getBBox] yMin]
+    set kept {}
+    foreach cell [dict get $row_cells $old] {
+      if {[lindex $cell 2] ne $name} { lappend kept $cell }
+    }
+    dict set row_cells $old $kept
+    $inst setPlacementStatus PLACED
+  }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus LOCKED
+  dict lappend row_cells $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $name]
+}
+
 # SHORT TRUNK LINKS
 # The tree builder strings delay buffers and single-load tree buffers
 # diagonally across neighbouring rows. Such a two-pin link of a few
 # micrometres is routed on Metal2 and Metal3 only, and ten of them took 10.0
 # to 12.3 um there (run r27), over the trunk report's stub allowance of 5 um
-# a pin. Each buffer that a two-pin trunk within 30 um feeds moves beside its
-# driver in the driver's row, on the side that faces it, chains in order
-# from their heads. The legaliser finds each a site.
+# a pin. In run r30 the legaliser put two such buffers, moved beside their
+# drivers, four rows and 16 um away (16.2 and 24.9 um below Metal4), and a
+# link of 35 um took 43.5 um of Metal2 and Metal3. Each buffer that a
+# two-pin trunk within 50 um feeds goes to the free sites nearest its
+# driver's output, within 40 um and six rows, if they bring its input
+# nearer at free_spot's cost; chains in order from their heads.
+set dbu [$block getDbUnitsPerMicron]
 set links [dict create]
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+foreach net [trunk_nets $block] {
   if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
   set driver ""
   set load ""
   foreach iterm [$net getITerms] {
     if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
-    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    if {[$iterm isInputSignal]} { set load [$iterm getInst] }
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+    if {[$iterm isInputSignal]} { set load $iterm }
   }
   if {$driver eq "" || $load eq ""} continue
-  lassign [$driver getLocation] x0 y0
-  lassign [$load getLocation] x1 y1
-  if {abs($x1 - $x0) + abs($y1 - $y0) > 30 * [$block getDbUnitsPerMicron]} continue
-  dict set links [$load getName] [list $load $driver]
+  lassign [$driver getAvgXY] found x0 y0
+  lassign [$load getAvgXY] found x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) > 50 * $dbu} continue
+  dict set links [[$load getInst] getName] [list $load $driver]
 }
 set moved_links 0
+set kept_links 0
 while {[dict size $links] > 0} {
   set placed_now 0
   dict for {name link} $links {
     lassign $link load driver
-    if {[dict exists $links [$driver getName]]} continue
-    set box [$driver getBBox]
-    lassign [$load getLocation] x y
-    if {$x + [[$load getMaster] getWidth] / 2 >= ([$box xMin] + [$box xMax]) / 2} {
-      set x [$box xMax]
+    if {[dict exists $links [[$driver getInst] getName]]} continue
+    lassign [$driver getAvgXY] found x0 y0
+    lassign [$load getAvgXY] found x1 y1
+    set now [expr {abs($x1 - $x0) + 4 * abs($y1 - $y0)}]
+    set inst [$load getInst]
+    set spot [free_spot $inst [[$load getMTerm] getName] $x0 $y0 [expr {40 * $dbu}] [expr {6 * $row_height}]]
+    if {$spot ne "" && [lindex $spot 0] < $now} {
+      put_cell $inst $spot
+      incr moved_links
     } else {
-      set x [expr {[$box xMin] - [[$load getMaster] getWidth]}]
+      incr kept_links
     }
-    $load setPlacementStatus PLACED
-    $load setOrient [$driver getOrient]
-    $load setLocation $x [$box yMin]
     dict unset links $name
     incr placed_now
-    incr moved_links
   }
   if {$placed_now == 0} {
     error "eco.tcl: short trunk links form a loop"
   }
 }
-puts "eco.tcl: $moved_links buffers moved beside their drivers on short trunk links"
+puts "eco.tcl: $moved_links buffers moved beside their drivers on short trunk links, $kept_links left"
+
+# CLOCK PORT DIODES
+# A clock port's net joins its tree's first gate only through the port, so
+# only a diode protects that gate while the lower metals are etched. In run
+# r30 the router's antenna repair after detailed routing gave clk_ro's root
+# buffer, 1,185 um of trunk from its port, two diodes; the nearest free
+# sites lay 1 and 57 um from the buffer, and their joints took 55.5 um of
+# Metal2 and Metal3. Each gate on a trunk that an input port drives from over
+# 500 um gets two sg13g2_antennanp on the free sites nearest its pin here,
+# where the trunk is still unrouted.
+set port_diodes 0
+foreach net [trunk_nets $block] {
+  set bterms [$net getBTerms]
+  if {[llength $bterms] != 1 || [[lindex $bterms 0] getIoType] ne "INPUT"} continue
+  lassign [[lindex $bterms 0] getFirstPinLocation] found port_x port_y
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $port_x) + abs($y - $port_y) <= 500 * $dbu} continue
+    foreach side {1 2} {
+      set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] \
+        port_diode_[incr port_diodes]]
+      [$diode findITerm A] connect $net
+      set spot [free_spot $diode A $x $y [expr {40 * $dbu}] [expr {6 * $row_height}]]
+      if {$spot eq ""} {
+        error "eco.tcl: no free site for a diode at [[$iterm getInst] getName]"
+      }
+      put_cell $diode $spot
+      dict set masters [$diode getName] sg13g2_antennanp
+      lappend held $diode
+      lassign [$diode getLocation] diode_x diode_y
+      puts [format "eco.tcl: diode %s for %s at %s, %.1f um from its pin" [$diode getName] \
+        [$net getName] [[$iterm getInst] getName] \
+        [expr {double(abs($diode_x - $x) + abs($diode_y - $y)) / $dbu}]]
+    }
+  }
+}
+puts "eco.tcl: $port_diodes diodes at gates behind clock ports"
+if {$port_diodes == 0} {
+  error "eco.tcl: no clock port gate found for diodes"
+}
 
 # PARTITION PINS
 # The signal pins of every channel copy in one direction, each with its net
@@ -358,9 +510,7 @@ check_placement
 # legalisation, and the incremental route that followed gave its trunk a
 # 137 um run on Metal2.
 set tree_held {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} continue
+foreach net [trunk_nets $block] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$inst getPlacementStatus] eq "PLACED"} {
