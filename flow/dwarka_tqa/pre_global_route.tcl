@@ -77,3 +77,21 @@ if {[info commands tqa_detailed_placement_core] eq ""} {
     tqa_detailed_placement_core {*}$args
   }
 }
+
+# INCREMENTAL ROUTES
+# The first global route leaves a rest of overflow to the detailed router
+# (GLOBAL_ROUTE_ARGS in backend.mk). The flow's incremental routes after its
+# repairs, and the ECO's, pass no such flag, and in the release build of run
+# r32 the incremental route after the flow's timing repair stopped the top
+# with GRT-0116, where the first route had ended with no overflow. Each
+# incremental route gets the same allowance; what overflow it leaves stands
+# in its congestion report, which the run's record reads.
+if {[info commands tqa_global_route_core] eq ""} {
+  rename global_route tqa_global_route_core
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    tqa_global_route_core {*}$args
+  }
+}
