@@ -525,12 +525,20 @@ OWN_CHECKS := layout-checks-tqa_channel layout-checks-dwarka_tqa scan-shift xche
 	check-func-scan-out check-func-scan-in check-coupling test-layout-checks test-scan-shift \
 	test-xcheck test-check-func-scan-out test-check-func-scan-in test-check-coupling
 
+# The own checks' make is named through OWN_CHECKS_MAKE, not $(MAKE) itself:
+# make runs a recipe line that names $(MAKE) even under -n, and a dry run of
+# this target with SIGNOFF_FLAGS=--record once ran both sign-off commands
+# and rewrote runs/signoff.csv. Sign-off refuses --record with --release,
+# so a new record is written by a run with SIGNOFF_FLAGS=--record and then
+# judged by one with the default --release.
+OWN_CHECKS_MAKE = $(MAKE)
+
 .PHONY: signoff check-func-scan-out test-check-func-scan-out check-func-scan-in test-check-func-scan-in
 signoff: eco-tqa_channel abstract-routed-tqa_channel eco-dwarka_tqa views-dwarka_tqa
 	status=0; \
 	signoff run signoff/tqa_channel.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/tqa_channel -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/dwarka_tqa.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dwarka_tqa -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(OWN_CHECKS_MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
 # SCAN SHIFT
