@@ -6,7 +6,7 @@ Metal5, through two diodes that the flow's antenna repair after the
 detailed route placed 1 and 57 um from the root buffer), two trees and
 four two-pin links whose load buffers the legaliser had put up to four
 rows from their drivers. This trial changed the top's ECO
-(``flow/dwarka_tqa/eco.tcl``) and ran it twice in the working build
+(``flow/dwarka_tqa/eco.tcl``) and ran it three times in the working build
 folder, from the working tree after commit 34b40b9, before the change was
 committed. Both forms ran on r25's routed base with r25's channel views,
 as r30 did: the ECO at four threads, its detailed route, fill and final
@@ -84,6 +84,29 @@ The trees that failed in eco5 pass in eco6 with no change to their own
 cells, so which trees the router takes off Metal4 beside ``u_ch3``'s
 corner changes from one placement to the next; eco6's zero is not a fix
 of that class.
+
+Form eco7: buffers abutting their drivers, not kept
+---------------------------------------------------
+
+A third form put each link's load buffer abutting its driver in the
+driver's row where its input then lay within 3 um of the driver's output
+pin, and left the signal cells that stood there to the legaliser; the rest
+went to free sites as in eco6. It ran as eco6 did, but its detailed route,
+fill and final report at four threads::
+
+    eco.tcl: short trunk links: 134 buffers abut their drivers (139 signal cells left to the legaliser), 26 moved to free sites, 2 left
+    clock_trunks dwarka_tqa: FAIL, 572 trunks, 4 failing
+    fail slew/func/slow_1p08V_125C: 5 pins over; worst u_arbiter/place10522/A 1.045 ns (at most 1), ANTENNA_66/A 1.045 ns (at most 1)
+    figures: period_ns=7.272 setup_slack_ns=-0.029767 hold_slack_ns=0.088884
+
+One two-pin link misses (``g_deskew[2]`` ``delaynet_30_clk_core``, 12.7
+um, as in eco5 and eco6), but three trees miss again
+(``clknet_0_clk_ring`` 51.2 um, ``clknet_3_1_0_clk_core_vertical13488_regs``
+39.4 um, ``u_earliest`` ``t6_clk`` 22.0 um), sign-off's slew check fails
+on a ``sg13g2_buf_1`` repeater that drives 600 um to ``u_arbiter`` with a
+diode from the global-route antenna repair on its net, and setup misses by
+0.030 ns from ``u_reset``'s retiming register to ``u_earliest``. This
+form was not kept: the committed ECO is eco6's.
 
 Not run: the strict antenna check, the channel checks and the rest of
 sign-off at the top.

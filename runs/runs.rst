@@ -332,7 +332,7 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
    * - r31_trial_port_diodes_free_sites
      - working tree after 34b40b9 (trial, working build folder)
      - dwarka_tqa
-     - top ECO variants eco5 and eco6 on r25's base to the final report; trunk check 12 and 7 of 572; eco6 electrical and slack
+     - top ECO variants eco5, eco6 and eco7 on r25's base to the final report; trunk check 12, 7 and 4 of 572; eco6 passes electrical and slack, eco5 and eco7 fail electrical and eco7 setup (-0.030 ns); eco6 kept
      - +0.129 top (eco6)
      -
      - +0.092 top (eco6)
