@@ -7,10 +7,11 @@ detailed route placed 1 and 57 um from the root buffer), two trees and
 four two-pin links whose load buffers the legaliser had put up to four
 rows from their drivers. This trial changed the top's ECO
 (``flow/dwarka_tqa/eco.tcl``) and ran it three times in the working build
-folder, from the working tree after commit 34b40b9, before the change was
-committed. Both forms ran on r25's routed base with r25's channel views,
+folder, eco5 and eco6 from the working tree after commit 34b40b9 and eco7
+from that after c81eb71 (which holds eco6), each before its change was
+committed. All three ran on r25's routed base with r25's channel views,
 as r30 did: the ECO at four threads, its detailed route, fill and final
-report at eight.
+report at eight (eco7 at four).
 
 Changes
 -------
