@@ -577,14 +577,14 @@ test-check-func-scan-out:
 # The top's func constraints make the paths from the scan inputs false, since
 # they reach no register, macro or output while scan_en and test_mode are 0;
 # this proves it on both levels' released netlists. The failing case ties the
-# top's scan_en buffer high.
+# top's scan_en buffers high, wherever the netlist writer puts their input pin.
 check-func-scan-in:
 	tests/scan/func_scan_in.sh $(dwarka_tqa_FINAL)/6_final.v $(tqa_channel_FINAL)/6_final.v $(SCAN)/func_scan_in
 
 test-check-func-scan-in:
 	rm -rf $(SCAN)/func_scan_in_bad && mkdir -p $(SCAN)/func_scan_in_bad
-	sed 's/[.]A(scan_en))/.A(1'"'"'b1))/' $(dwarka_tqa_FINAL)/6_final.v > $(SCAN)/func_scan_in_bad/6_final.v
-	grep -q "[.]A(1'b1))" $(SCAN)/func_scan_in_bad/6_final.v
+	sed 's/[.]A(scan_en)\([,)]\)/.A(1'"'"'b1)\1/' $(dwarka_tqa_FINAL)/6_final.v > $(SCAN)/func_scan_in_bad/6_final.v
+	grep -q "[.]A(1'b1)[,)]" $(SCAN)/func_scan_in_bad/6_final.v
 	! tests/scan/func_scan_in.sh $(SCAN)/func_scan_in_bad/6_final.v $(tqa_channel_FINAL)/6_final.v \
 		$(SCAN)/func_scan_in_bad > $(SCAN)/func_scan_in_bad/check.log 2>&1
 	grep -q "^FUNC SCAN IN FAIL: scan_in reaches" $(SCAN)/func_scan_in_bad/check.log
