@@ -339,3 +339,23 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      -
      - 0 router violations
      -
+   * - r32_release_1_1
+     - ad99a50 (channel and top to the tree), 42b3750 (top from global route; release 1.1 of the channel)
+     - both
+     - channel SIGNOFF PASS with the release bars and every own check; top SIGNOFF FAIL (electrical, 2 pins at 1.023 ns; record not written), own checks fail trunks 14 of 612, channels, flat timing at 0.1.4 (-0.100 ns)
+     - +0.105 channel, +0.113 top
+     - 0.000
+     - +0.054 channel, +0.079 top (fast)
+     - 0 (global, first route of the base)
+     - 0 (drc passed)
+     - 361,612 channel, 484,104 top
+   * - r33_trial_repair_rounds
+     - working tree after f08dad3 (trial, own build folder on r32's top base)
+     - dwarka_tqa
+     - top ECO variant eco8 to the final report; second repair round changed nothing; the same slew miss (1.023 ns) and the same 14 trunk misses as r32; not kept
+     -
+     -
+     -
+     -
+     - 0 router violations
+     -

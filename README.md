@@ -88,72 +88,126 @@ Known risks of release 1.0:
 * Clock trunks carry short Metal2 and Metal3 runs off the trunk layers.
 * The plain stretches of review finding G3 stand in the floorplan.
 
+## Release 1.1 of the channel, and the top's attempt (run r32)
+
+Release 1.1 of `tqa_channel` is commit 42b3750 (run r32_release_1_1). It
+was built in a clean clone with `build/` linked to an empty folder, in two
+`make` invocations whose channel inputs are the same in content, and signed
+off with the commands of the `signoff` target run by hand (the record says
+how). The channel says **SIGNOFF PASS** with the release bars: 30 checks
+passed, DRC and LVS among them, with its die_area goal. Every own check of
+the channel passes on it:
+
+| Channel, run r32 | Figure |
+|---|---|
+| Setup, slow / typical / fast (sign-off) | +0.105 / +0.622 / +0.911 ns |
+| Hold, slow / typical / fast (sign-off) | +0.215 / +0.131 / +0.054 ns |
+| Flat timing, Liberty 0.1.4 (kit) | slow setup +0.050 ns, fast hold +0.022 ns |
+| Flat timing, Liberty 0.1.3 (platform) | slow setup +0.105 ns, fast hold +0.054 ns |
+| Clock trunks | **pass**, 0 of 285 |
+| Strict antenna check | **pass**, no gate over 200 |
+| Clock slew, SRAM clock slew | pass; worst 0.235 ns (slow) |
+| Hold buffers | 3.43% of cell area |
+| Static IR drop | 0.095% VDD, 0.092% VSS |
+| Grid current density | pass, Metal1 at 23.6% |
+| Plain channels | 15.0 to 15.4 um |
+| Cell area, wire length, power | 361,612 um2, 991,905 um, 28.24 mW |
+
+The top of the same build (commit 42b3750, with channel 1.1 inside) failed
+sign-off's electrical check: two pins of one repeater chain in
+`g_deskew[0]` at 1.023 ns of slow slew against 1 ns. So the top's signed-off
+release stays 1.0, whose GDS holds the channel of release 1.0. No
+signed-off top holds channel 1.1 yet, and the design as delivered is
+release 1.0. The top's figures of r32 are in its record and under "Open".
+
 ## Changes after release 1.0
 
-No release has these yet. A full `make signoff` of commit 8c7d1b2 (attempt
-A of run r29), which holds the first three, failed sign-off, and the last
-three answer it.
+In channel release 1.1 (commit 42b3750):
 
 * The ECOs' detailed route puts an `sg13g2_antennanp` at each gate pin
   whose router antenna ratio plus its pin's own metal reaches 90% of the
-  limit (`flow/antenna_pins.tcl`), and routes again. In attempt A the
-  strict antenna check passes at both levels.
+  limit (`flow/antenna_pins.tcl`), and routes again. The strict antenna
+  check passes at the channel of r32.
 * The channel LEF's Metal4 obstructions are 0.075 um wider on each side,
   away from its pins (`flow/abstract_lef.py`), to keep the top's router off
-  the tracks beside the channel's wires. In trial r25 the coupling check
-  passed. In attempt A the largest added fraction is 22.1%, under the
-  screen, but the check fails its own cross-check on `u_ch2`, where one
-  channel net runs 41.7 um beside a top wire.
+  the tracks beside the channel's wires.
 * Each clock trunk's Metal4 and Metal5 guides are one routing cell wider on
   either side (`flow/trunk_guides.tcl`). The channel's trunk check passes
-  (0 of 285 in trial r24 and in attempt A). The top still has misses (7 of
-  572 in attempt A).
-* The top's ECO holds the cells of the clock trunks in place, cuts each
-  trunk pin's lower guides round its end that faces the net's nearest other
-  pin, and moves each buffer of a short two-pin trunk link beside its
-  driver. After the flow's antenna repair, `flow/antenna_pins.tcl` cuts the
-  guides of any trunk that the repair rerouted again and routes it anew
-  (`clk_ro`). Trial r27 had 12 of 572 top misses with the first three of
-  these, and run r30 with all of them 7 of 572, among them `clk_ro`, whose
-  diodes from the flow's antenna repair stand up to 57 um from its buffer.
+  (0 of 285 in r24, attempt A of r29 and r32).
 * The channel's hold ECO puts a buffer beside each SRAM input that a delay
   cell drives from over 100 um, or whose slew is within 10% of the SRAM's
-  limit. Attempt A failed sign-off on such a pin (`u_ring/u_ram/u_ram_lo/
-  A_DIN[19]`, 0.5962 ns against 0.5952 ns). The channel ECO of run r30
-  passes sign-off's electrical and slack checks (setup +0.105 ns, hold
-  +0.054 ns).
+  limit. Attempt A (r29) failed sign-off on such a pin
+  (`u_ring/u_ram/u_ram_lo/A_DIN[19]`, 0.5962 ns against 0.5952 ns).
+
+At the top, in commit 42b3750, whose top failed sign-off in r32:
+
+* The top's ECO holds the cells of the clock trunks in place, cuts each
+  trunk pin's lower guides round its end that faces the net's nearest other
+  pin, puts the load buffer of each short two-pin trunk link on the free
+  sites nearest its driver, and puts two diodes beside each clock port's
+  far trunk gate before the route. After the flow's antenna repair,
+  `flow/antenna_pins.tcl` cuts the guides of any trunk that the repair
+  rerouted again and routes it anew. On r25's base, trial r31 (eco6) had 7
+  of 572 top misses, all two-pin links of 10.0 to 13.7 um; the top of r32
+  has 14 of 612 (eight trees and six links).
 * The top's ECO repairs slew and load once more after its last
-  legalisation, which moves repeaters off the partitions by up to 344 um.
-  Attempt A failed sign-off on one such chain (1.198 ns against 1 ns at
-  `g_deskew[0].u_deskew/wire14522/A`). The top ECO of run r30 passes
-  sign-off's electrical and slack checks (setup +0.097 ns, hold +0.073 ns).
+  legalisation. That cured attempt A's miss, but in r32 a repeater that
+  this repair put over a partition was itself legalised 690 um from its
+  load.
+* The flow's and the ECO's incremental global routes leave overflow to the
+  detailed router, as the first route does: the first build of r32 stopped
+  in the top base's incremental route with GRT-0116.
+* The coupling check's cross-check compares the rules' coupling with the
+  extractor's coupling rather than with its whole addition, which the
+  neighbour's shielding of the net's fringe lowers. On attempt A's layouts
+  the check then passes (`u_ch2`: 5.38 fF against the rules' 5.76 fF).
+
+After commit 42b3750:
+
+* The Makefile's `signoff` target no longer runs its sign-off commands
+  under `make -n` (commit e161855).
+* `test-check-func-scan-in` plants its fault whichever order the netlist
+  writer gives the scan enable buffers' pins (commit 49f78dc); as committed
+  at 42b3750 it could not plant it on r32's top netlist.
+* Tried and not kept: alternating the top ECO's last slew repair with
+  legalisation until a repair changes nothing (trial r33 on r32's base).
+  The second round changed no cell, and the same chain failed at 1.023 ns:
+  the repair inside the incremental global route does not see the nets
+  that the legaliser lengthened.
 
 ## Open
 
 Each item stands in signoff/pending with its figure and cause.
 
-* Clock trunks: release 1.0 has 2 of 285 channel and 11 of 561 top trunk
-  nets with Metal2 and Metal3 wire past the report's allowance. The
-  channel passes with the wider guides. The top keeps 7 of 572 in run r30:
-  `clk_ro` with far antenna diodes, two trees and four two-pin links
-  (runs r27, r29 and r30).
+* Top sign-off: the top of r32 (commit 42b3750) fails sign-off's
+  electrical check on one repeater chain (1.023 ns against 1 ns) and its
+  record, which holds release 1.0's figures (a new top release must first
+  write its own with `SIGNOFF_FLAGS=--record`). Every other sign-off check
+  of that top passed, DRC, LVS and levels among them.
+* Flat timing at the top: with the kit's Liberty 0.1.4 the top of r32
+  misses slow `func` setup by 0.100 ns at `u_log/spare_data_q[10]`, which
+  sign-off (0.1.3) reads at +0.113 ns. The channel of r32 passes all
+  sixteen scenes.
+* Clock trunks: the channel passes (0 of 285 in release 1.1). The top of
+  r32 has 14 of 612: eight trees with Metal2 and Metal3 runs beside the
+  partitions' corners (up to 112.0 um) and six two-pin links of 10.1 to
+  11.0 um. Trials r30 and r31 on another base left 7 of 572 each.
 * Plain channels (review finding G3): the gap under `u_ch3` is 113.4 um
   wide with no rows in its west 810.7 um, and the spine's east end holds
-  rows without logic over 598 um. Four floorplans were tried at global
-  route (runs r19, r21 and r28). The last puts each partition's pins on its
-  short edge beside a central logic column, which removes both stretches,
-  but it missed T5 to T6 by 2.1 ns and lost four trunk rules at the gap's
-  mouth. It stays on branch `g3-column`.
-* Strict antennas and the coupling screen: release 1.0 fails both. Attempt
-  A passes the strict check, and its coupling check fails only its own
-  cross-check on `u_ch2`, which has not been traced yet.
-* Sign-off: attempt A (run r29) failed `electrical` at both levels and
-  `record` at the top. With the fixes above both levels pass `electrical`
-  and `slack` in run r30, but no full `make signoff` has run on them. A new
-  release also has to record its figures in runs/signoff.csv (`signoff run
-  --record`).
-* The sign-off is not complete until one `make signoff` gives SIGNOFF PASS
-  at both levels and every own check passes.
+  rows without logic over 379.7 um in r32 (598 um in release 1.0). Four
+  floorplans were tried at global route (runs r19, r21 and r28). The last
+  puts each partition's pins on its short edge beside a central logic
+  column, which removes both stretches, but it missed T5 to T6 by 2.1 ns
+  and lost four trunk rules at the gap's mouth. It stays on branch
+  `g3-column`.
+* Strict antennas pass at both levels of r32 (and in attempt A), but
+  release 1.0's top, the one signed off, still has one gate at 235.0.
+* Coupling: the check passes on r32 (longest channel wire beside a top
+  wire 2.2 um, no channel net coupled over the screen) and on attempt A's
+  layouts; release 1.0, the signed-off top, fails its screen on three
+  channel nets.
+* The sign-off is not complete until one build gives SIGNOFF PASS at both
+  levels and every own check passes.
 
 Weaknesses known from reading the RTL and from the reviews, not yet covered:
 
@@ -203,7 +257,10 @@ targets: `synth`, `floorplan`, `place`, `place-check`, `cts`, `grt`, `route`,
 `scan-shift`, `xcheck`, their `test-*` failing cases, `pictures`, and the
 hand-off targets `integration-tables`, `handoff` and `handoff-readings`. `make signoff` builds both levels from their sources to GDS,
 runs `signoff run` at each level and every own check with its failing case,
-and fails if any of them fails; it runs outside CI and takes hours. Link
+and fails if any of them fails; it runs outside CI and takes hours. Its
+sign-off runs carry the release bars; a release whose figures moved first
+writes them with `make signoff SIGNOFF_FLAGS=--record` (sign-off refuses
+both flags in one run). Link
 `build/` to a folder outside the checkout before a long run. Stages are redone
 when the content of their sources changes.
 
