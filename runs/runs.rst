@@ -359,3 +359,13 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      -
      - 0 router violations
      -
+   * - r34_trial_slew_on_new_routes
+     - working tree after 1b6650b (trial, own build folder on r32's top base)
+     - dwarka_tqa
+     - top ECO variant eco9 through three rounds of slew repair on the new routes (63 to 66 nets over the margin each round, new repeaters moved 200 to 276 um); stopped in its detailed route; not kept
+     -
+     -
+     -
+     -
+     -
+     -

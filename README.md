@@ -173,7 +173,10 @@ After commit 42b3750:
   legalisation until a repair changes nothing (trial r33 on r32's base).
   The second round changed no cell, and the same chain failed at 1.023 ns:
   the repair inside the incremental global route does not see the nets
-  that the legaliser lengthened.
+  that the legaliser lengthened. Repairing on the new routes in rounds
+  (trial r34) found 63 to 66 nets over the margin in every round, and the
+  legaliser moved each round's new repeaters 200 to 276 um off the
+  partitions, so it did not converge.
 
 ## Open
 
