@@ -111,3 +111,6 @@ form was not kept: the committed ECO is eco6's.
 
 Not run: the strict antenna check, the channel checks and the rest of
 sign-off at the top.
+
+runs/r31_dwarka_tqa.png is the top of form eco6, drawn by
+scripts/layout_picture.py from its final database.

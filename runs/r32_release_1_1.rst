@@ -148,3 +148,7 @@ What failed or was not run
 * The hand-off (``make handoff``, the integration tables and the view
   readings) was not rebuilt: the top is not released, and doc/integration.rst
   stays release 1.0's.
+
+runs/r32_dwarka_tqa.png is the top of this build, drawn by
+scripts/layout_picture.py from its final database; the channel of release
+1.1 draws the same picture as doc/layout_tqa_channel.png.
