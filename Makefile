@@ -129,8 +129,9 @@ $(eval $(call backend_rules,dwarka_tqa,$(CHANNEL_GDS)))
 # antenna ratio and the pin's own metal bring to 90% of the limit, and routes
 # again. Arguments: the level, its ECO script, the sign-off variable that
 # names the base layout, further variables of the ECO step, the GDS files
-# that the level merges, and the variables of flow/trunk_guides.tcl, which
-# both the ECO and its route step read.
+# that the level merges, the variables of flow/trunk_guides.tcl, which both
+# the ECO and its route step read, and further files that the ECO script
+# runs (the top's flow/layer_rc.py).
 define eco_rules
 $(1)_ECO := $(BUILD)/$(1)/$(ORFS_RESULTS)/$(1)/eco
 $(1)_FINAL := $$($(1)_ECO)
@@ -146,7 +147,7 @@ $(BUILD)/$(1)/base_parasitics.done: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS
 $$(shell mkdir -p $(BUILD)/stamps)
 $$(file >$(BUILD)/stamps/$(1)_trunk_guides.vars,$(6))
 $$($(1)_ECO)/5_1_grt.odb: $(BUILD)/$(1)/base_parasitics.done \
-		$$(call sources,$(1)_eco,$(2) flow/trunk_guides.tcl $(BUILD)/stamps/$(1)_trunk_guides.vars)
+		$$(call sources,$(1)_eco,$(2) $(7) flow/trunk_guides.tcl $(BUILD)/stamps/$(1)_trunk_guides.vars)
 	mkdir -p $$($(1)_ECO)
 	$$(call orfs_backend,$(1)) FLOW_VARIANT=eco $(4) $(6) run RUN_SCRIPT=$(TQA_ROOT)/$(2) \
 		RUN_LOG_NAME_STEM=5_0_eco ECO_SPEF_DIR=$(TQA_ROOT)/$$($(1)_BASE_SIGNOFF)/parasitics
@@ -184,7 +185,7 @@ eco_corners = CORNERS="slow fast slow_platform fast_platform" \
 
 $(eval $(call eco_rules,tqa_channel,flow/tqa_channel/eco_hold.tcl,FINAL,$(call eco_corners,),))
 $(eval $(call eco_rules,dwarka_tqa,flow/dwarka_tqa/eco.tcl,FINAL,$(call eco_corners,top),$(CHANNEL_GDS),\
-	TRUNK_GUIDES_KEEP_RUNS=1 TRUNK_GUIDES_PIN_ENDS=1))
+	TRUNK_GUIDES_KEEP_RUNS=1 TRUNK_GUIDES_PIN_ENDS=1,flow/layer_rc.py))
 
 # VIEWS OF A LEVEL
 # flow/abstract.tcl writes a level's LEF and its Liberty view for one corner

@@ -20,6 +20,27 @@ foreach scene $::env(CORNERS) {
   }
   read_spef -corner $scene [lindex $spef 0]
 }
+
+# LAYER RC
+# The repair at global route below reads the routes by the platform's wire
+# figures, which give Metal5 less than half the capacitance that sign-off's
+# extraction reads there, Metal2 five times its resistance and a via a tenth.
+# In run r32 that estimate read every slow setup path at +0.259 ns or more
+# with the kit's Liberty, where flat timing read one at -0.100 ns on the
+# extraction, with up to twice the capacitance on its nets, and the slew
+# repair below read a repeater's 1.047 ns as under 0.6 ns (trial r35). Each
+# scene's layers take the figures that fit sign-off's extraction of the base
+# (flow/layer_rc.py); with them, trial r36 passed sign-off's slew and flat
+# timing at both revisions.
+set layer_rc $::env(RESULTS_DIR)/layer_rc.tcl
+exec $::env(OPENROAD_EXE) -python -no_splash -exit $::env(TQA_ROOT)/flow/layer_rc.py \
+  $::env(RESULTS_DIR)/../base/6_final.odb $::env(ECO_SPEF_DIR) $layer_rc {*}$::env(CORNERS) \
+  >@ stdout 2>@ stdout
+set figures [open $layer_rc]
+puts [read $figures]
+close $figures
+source $layer_rc
+
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -570,15 +591,86 @@ repair_design -slew_margin 40 -cap_margin 40 -verbose
 repair_timing -setup -setup_margin 0.5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.08 -setup_margin 0 -verbose
 detailed_placement
-# The legaliser moves a repeater that the repair put over a partition onto
-# the nearest row, up to 344 um away, and in run r29 the buffer ahead of one
-# such move drove 696 um at 1.198 ns of slew in sign-off (limit 1 ns). Slew
-# and load are repaired once more on the legalised places.
-repair_design -slew_margin 40 -cap_margin 40 -verbose
-detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_repair.rpt
 estimate_parasitics -global_routing
 eco_slack "after repair at global route"
+
+# SLEW ON THE LEGALISED PLACES
+# The repair above puts long-wire repeaters on the nets' routes, which run
+# over the partitions, and the legaliser moves each onto the nearest row, up
+# to 690 um away. In run r29 the buffer ahead of such a move drove 696 um at
+# 1.198 ns of slew in sign-off (limit 1 ns), and in run r32 an sg13g2_buf_1
+# of that repair's drove 690 um at 1.023 ns. A second repair_design on the
+# legalised places read the moved cells' nets by their old routes and
+# changed nothing on them (trial r33), and a repair on the new routes put
+# new repeaters over the partitions each round and did not converge (trial
+# r34). Here, on the legalised places and their new global routes, the
+# driver of each signal net with a pin over 40% under the grade's limit is
+# sized up by one drive step a round, and no cell is added.
+set slew_target [expr {0.6 * 1.0}]
+proc larger_master {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
+    return ""
+  }
+  set best ""
+  foreach cell [get_lib_cells -quiet */${family}_*] {
+    set name [get_name $cell]
+    if {![regexp "^${family}_(\[0-9\]+)\$" $name -> step] || $step <= $drive} continue
+    if {[lsearch -exact $::env(DONT_USE_CELLS) $name] >= 0} continue
+    if {$best eq "" || $step < $best_step} {
+      set best $name
+      set best_step $step
+    }
+  }
+  return $best
+}
+proc slow_drivers {block target} {
+  set drivers [dict create]
+  set fixed 0
+  foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $target} continue
+    set sta_net [get_nets -quiet -of_objects $pin]
+    if {$sta_net eq ""} continue
+    set net [$block findNet [get_full_name $sta_net]]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] isBlock] || [$driver isDoNotTouch]
+        || [$driver getPlacementStatus] ne "PLACED"
+        || [larger_master [[$driver getMaster] getName]] eq ""} {
+      incr fixed
+      continue
+    }
+    set name [$driver getName]
+    if {![dict exists $drivers $name] || [dict get $drivers $name] < $slew} {
+      dict set drivers $name $slew
+    }
+  }
+  return [list $drivers $fixed]
+}
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [slow_drivers $block $slew_target] drivers fixed
+  puts "eco.tcl: slew round $round: [dict size $drivers] drivers to size,\
+    $fixed pins over [format %.2f $slew_target] ns behind a driver that cannot grow"
+  if {[dict size $drivers] == 0} break
+  global_route -start_incremental
+  dict for {name slew} $drivers {
+    set inst [$block findInst $name]
+    set from [[$inst getMaster] getName]
+    set to [larger_master $from]
+    replace_cell [get_cells $name] $to
+    puts [format "eco.tcl: %s %s -> %s (%.3f ns)" $name $from $to $slew]
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_slew.rpt
+  estimate_parasitics -global_routing
+}
+eco_slack "after sizing for slew"
 
 # Nets that the repair made get the router's antenna repair too.
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT) -ratio_margin 20
