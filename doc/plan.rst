@@ -366,6 +366,24 @@ Scan-input and scan-output proofs           0.1.4, typical            read only 
 (own checks)
 ==========================================  ========================  =============================================
 
+Wire figures
+------------
+
+Between sign-off's extractions, each repair reads its nets by per-micron
+wire figures. The platform's figures (``setRC.tcl``) give Metal5 0.086 fF/um,
+Metal2 2.5 ohm/um and a via 2 ohm. Fitted by least squares to sign-off's
+extraction of the top's base (12,520 signal nets over 20 um, run r36), the
+slow corner reads 0.185 fF/um on Metal5, 0.207 on Metal4, about 0.19 on
+Metal2 and Metal3, 0.44 ohm/um on every layer and 20 ohm a via; the fast
+corner 0.88 of the typical capacitance, the slow 1.12. The top's ECO fits
+these figures to its own base's extraction (``flow/layer_rc.py``) and gives
+each scene its corner's, so that its repair at global route and its slew
+sizing read long nets over the partitions as sign-off will. On the
+platform's figures, that repair read every slow setup path at +0.259 ns or
+more where flat timing later read -0.100 ns, and a repeater's 1.047 ns of
+slew as under 0.6 ns (runs r32 and r35). The flow's own steps and the
+channel's ECO keep the platform's figures.
+
 Size
 ----
 

@@ -369,3 +369,43 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      -
      -
      -
+   * - r35_trial_slew_sizing
+     - working tree after 42fe4ed (trial, own build folder on r32's top base)
+     - dwarka_tqa
+     - top ECO variant eco10 to the final report; slew sized on the legalised routes with the platform's wire figures; the same repeater failed sign-off's slew (1.047 ns); trunks 10 of 612; not kept alone
+     -
+     -
+     -
+     -
+     - 0 router violations
+     -
+   * - r36_trial_layer_rc
+     - working tree that became ec80d79 (trial, own build folder on r32's top base)
+     - dwarka_tqa
+     - top ECO variant eco11 to the final report with wire figures fitted to sign-off's extraction; sign-off electrical, slack and corners pass (--only); flat timing passes all sixteen scenes (slow setup with 0.1.4 +0.328 ns); trunks 11 of 612
+     - +0.527
+     - 0.000
+     - +0.091 (fast)
+     -
+     - 0 router violations
+     -
+   * - r38_trial_pin_end_guides
+     - ec80d79 with a trial script (own build folder on trial r36's ECO database)
+     - dwarka_tqa
+     - lower trunk guides only at the pins' facing ends; the detailed route stopped with DRT-0218 on 92 trunk nets; not kept
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r37_release_1_1
+     - ec80d79 (top from its ECO on; channel and top base of r32, equal in content)
+     - both
+     - release 1.1: SIGNOFF PASS with the release bars at both levels (channel 30, top 31 checks); own checks pass but the top's clock trunks (11 of 612) and plain channels
+     - +0.105 channel, +0.527 top
+     - 0.000
+     - +0.054 channel, +0.091 top (fast)
+     - 0 (global, first route of the base)
+     - 0 (drc passed)
+     - 361,612 channel, 486,125 top

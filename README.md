@@ -10,11 +10,63 @@ drives the trigger and serves one readout port for all five logs. The channel
 partition `tqa_channel` is hardened once and placed four times in the top
 `dwarka_tqa`. The flow is OpenROAD-flow-scripts with the project's own hooks.
 
-![Release 1.0 of the top: the L outline with the empty notch at the top left, four channel partitions (green), the top core's trigger log SRAMs (blue), the top's filled rows (grey) and the TopMetal2 straps](doc/layout_dwarka_tqa.png)
+![Release 1.1 of the top: the L outline with the empty notch at the top left, four channel partitions (green), the top core's trigger log SRAMs (blue), the top's filled rows (grey) and the TopMetal2 straps](doc/layout_dwarka_tqa.png)
 
-The picture is the top of release 1.0 (run r23_release_1_0, drawn by
+The picture is the top of release 1.1 (run r37_release_1_1, drawn by
 scripts/layout_picture.py from its database; doc/layout_tqa_channel.png is
-the channel of the same run).
+the channel of release 1.1, run r32_release_1_1).
+
+## Release 1.1
+
+Release 1.1 is commit ec80d79 for the top (run r37_release_1_1) with the
+channel of commit 42b3750 (run r32_release_1_1), whose files ec80d79 does
+not change. Both were built in one clean clone with `build/` linked to an
+empty folder: r32 built the channel and the top's base, and r37 the top's
+ECO and every later step of commit ec80d79, reusing the stages whose inputs
+were equal in content. Both levels say **SIGNOFF PASS** with the release
+bars (`signoff run --release`, run r37): 30 checks passed at the channel
+and 31 at the top, DRC, LVS and record among them, with the
+die_area goals. The figures in runs/signoff.csv are those of r37: the
+channel's from a whole `--record` run, the top's from a `--record` run of
+every check but drc, since the kit's extra DRC decks that a plain run adds
+had not ended after 97 minutes (the record says which). The design is
+**not signed off as a whole**: two of the top's own checks fail, clock
+trunks (11 of 612) and plain channels (review finding G3). Every other own
+check passes at both levels. Each miss stands in signoff/pending.
+
+| Target | Limit | Channel (r32, r37) | Top (r37) |
+|---|---|---|---|
+| Qualified crossings per slot and channel | at least 137.5 M/s | 137.51 M/s | |
+| Samples to trigger | at most 22 clocks, fixed | 21 clocks | |
+| Setup, derated, slow / typical / fast | met in every mode | +0.105 / +0.622 / +0.911 ns | +0.527 / +2.168 / +2.918 ns |
+| Hold, slow / typical / fast | met in every mode | +0.215 / +0.131 / +0.054 ns | +0.296 / +0.179 / +0.091 ns |
+| Flat timing, Liberty 0.1.4 (kit) | met, both modes | slow setup +0.050 ns, fast hold +0.022 ns | slow setup +0.328 ns, fast hold +0.026 ns |
+| Flat timing, Liberty 0.1.3 (platform) | met, both modes | +0.105 ns, +0.054 ns | +0.527 ns, +0.050 ns |
+| Hold buffers | under 8% of cell area | 3.43% | 5.43% |
+| Static IR drop | 1.0% a level, per rail | 0.095% VDD, 0.092% VSS | 0.232% VDD, 0.138% VSS |
+| Grid current density | LEF DCCURRENTDENSITY | met, Metal1 at 23.6% | met, Metal1 at 35.2% |
+| Maximum transition | 1.0 ns data, 0.5 ns clock | met | met; data worst 0.922 ns, clock worst 0.355 ns (slow) |
+| SRAM clock slew | 0.15 ns | met at every corner | met at every corner |
+| Clock trunks on Metal4/Metal5 at double width | every trunk | **pass**, 0 of 285 | **11 of 612** nets carry Metal2-3 wire past the allowance |
+| Scan shift through every chain | exact | | pass on the released netlists: 12,398 / 2,078 / 619 flops |
+| Four-state reset (X check) | no unknown after reset | | pass |
+| Utilization at floorplan | 52% | 51.7% | |
+| Plain channels | under 40 um | 15.0 to 15.4 um | **fails**: the gap under `u_ch3` (113.4 um, west 810.7 um without rows) and the spine's east end (139.86 um, 379.7 um of rows without logic) |
+| DRC, LVS, router antennas | clean | clean | clean |
+| Strict antenna check | ratio 200 | **pass** | **pass** |
+| Coupling to the other level's wires | 25% noise screen | | **pass**: longest channel wire beside a top wire 10.3 um; no net coupled over the screen; with the coupling, a path's setup moves by 12.1 ps and hold by 4.3 ps at most, and the worst slacks not at all |
+| Cell area, wire length, power | | 361,612 um2, 991,905 um, 28.24 mW | 486,125 um2, 2,502,296 um, 162.56 mW |
+| Bench on RTL | all runs pass | 12 of 12 | 12 of 12 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | passed in r37 | passed in r37 |
+
+The flat timing figures are the worst of both modes, slow setup and fast
+hold; the top's include every channel copy. The channel's own checks were
+run again on r37's sign-off outputs and pass as in r32.
+
+What changed from release 1.0 is listed under "Changes after release 1.0".
+The hand-off of release 1.1 is not built yet (see "Open"): the hand-off in
+`build/handoff`, doc/integration.rst and runs/handoff_views.rst are still
+release 1.0's.
 
 ## Release 1.0
 
@@ -88,38 +140,6 @@ Known risks of release 1.0:
 * Clock trunks carry short Metal2 and Metal3 runs off the trunk layers.
 * The plain stretches of review finding G3 stand in the floorplan.
 
-## Release 1.1 of the channel, and the top's attempt (run r32)
-
-Release 1.1 of `tqa_channel` is commit 42b3750 (run r32_release_1_1). It
-was built in a clean clone with `build/` linked to an empty folder, in two
-`make` invocations whose channel inputs are the same in content, and signed
-off with the commands of the `signoff` target run by hand (the record says
-how). The channel says **SIGNOFF PASS** with the release bars: 30 checks
-passed, DRC and LVS among them, with its die_area goal. Every own check of
-the channel passes on it:
-
-| Channel, run r32 | Figure |
-|---|---|
-| Setup, slow / typical / fast (sign-off) | +0.105 / +0.622 / +0.911 ns |
-| Hold, slow / typical / fast (sign-off) | +0.215 / +0.131 / +0.054 ns |
-| Flat timing, Liberty 0.1.4 (kit) | slow setup +0.050 ns, fast hold +0.022 ns |
-| Flat timing, Liberty 0.1.3 (platform) | slow setup +0.105 ns, fast hold +0.054 ns |
-| Clock trunks | **pass**, 0 of 285 |
-| Strict antenna check | **pass**, no gate over 200 |
-| Clock slew, SRAM clock slew | pass; worst 0.235 ns (slow) |
-| Hold buffers | 3.43% of cell area |
-| Static IR drop | 0.095% VDD, 0.092% VSS |
-| Grid current density | pass, Metal1 at 23.6% |
-| Plain channels | 15.0 to 15.4 um |
-| Cell area, wire length, power | 361,612 um2, 991,905 um, 28.24 mW |
-
-The top of the same build (commit 42b3750, with channel 1.1 inside) failed
-sign-off's electrical check: two pins of one repeater chain in
-`g_deskew[0]` at 1.023 ns of slow slew against 1 ns. So the top's signed-off
-release stays 1.0, whose GDS holds the channel of release 1.0. No
-signed-off top holds channel 1.1 yet, and the design as delivered is
-release 1.0. The top's figures of r32 are in its record and under "Open".
-
 ## Changes after release 1.0
 
 In channel release 1.1 (commit 42b3750):
@@ -139,7 +159,8 @@ In channel release 1.1 (commit 42b3750):
   limit. Attempt A (r29) failed sign-off on such a pin
   (`u_ring/u_ram/u_ram_lo/A_DIN[19]`, 0.5962 ns against 0.5952 ns).
 
-At the top, in commit 42b3750, whose top failed sign-off in r32:
+At the top of release 1.1, first in commit 42b3750, whose top failed
+sign-off in r32:
 
 * The top's ECO holds the cells of the clock trunks in place, cuts each
   trunk pin's lower guides round its end that faces the net's nearest other
@@ -150,10 +171,10 @@ At the top, in commit 42b3750, whose top failed sign-off in r32:
   rerouted again and routes it anew. On r25's base, trial r31 (eco6) had 7
   of 572 top misses, all two-pin links of 10.0 to 13.7 um; the top of r32
   has 14 of 612 (eight trees and six links).
-* The top's ECO repairs slew and load once more after its last
-  legalisation. That cured attempt A's miss, but in r32 a repeater that
-  this repair put over a partition was itself legalised 690 um from its
-  load.
+* The top's ECO repaired slew and load once more after its last
+  legalisation. That cured attempt A's miss, but in r32 a repeater
+  legalised 690 um from its load failed at 1.023 ns. Commit ec80d79
+  replaces that repair (below).
 * The flow's and the ECO's incremental global routes leave overflow to the
   detailed router, as the first route does: the first build of r32 stopped
   in the top base's incremental route with GRT-0116.
@@ -162,7 +183,21 @@ At the top, in commit 42b3750, whose top failed sign-off in r32:
   neighbour's shielding of the net's fringe lowers. On attempt A's layouts
   the check then passes (`u_ch2`: 5.38 fF against the rules' 5.76 fF).
 
-After commit 42b3750:
+Then, in commit ec80d79 (the top of release 1.1):
+
+* The top's ECO reads the routes at global route by wire figures fitted to
+  sign-off's extraction of its base (`flow/layer_rc.py`, "Wire figures" in
+  the plan) instead of the platform's, which give Metal5 less than half
+  the capacitance that the extraction reads there. On the platform's
+  figures the ECO read every slow setup path at +0.259 ns or more where
+  flat timing with Liberty 0.1.4 then read -0.100 ns (r32).
+* After the incremental route has ended, the ECO sizes up the driver of
+  each net with a pin over 0.6 ns of estimated slew, one drive step a
+  round, and adds no cell. On the platform's figures this missed the same
+  repeater (1.047 ns, trial r35); with the fitted figures sign-off's slew
+  and flat timing at both revisions pass (trial r36, then r37).
+
+Also after commit 42b3750:
 
 * The Makefile's `signoff` target no longer runs its sign-off commands
   under `make -n` (commit e161855).
@@ -177,38 +212,32 @@ After commit 42b3750:
   (trial r34) found 63 to 66 nets over the margin in every round, and the
   legaliser moved each round's new repeaters 200 to 276 um off the
   partitions, so it did not converge.
+* Tried and not kept: keeping a trunk pin's lower guides only round its
+  facing end (trial r38); the detailed route stopped with DRT-0218 on 92
+  trunk nets whose guides no longer joined.
 
 ## Open
 
 Each item stands in signoff/pending with its figure and cause.
 
-* Top sign-off: the top of r32 (commit 42b3750) fails sign-off's
-  electrical check on one repeater chain (1.023 ns against 1 ns) and its
-  record, which holds release 1.0's figures (a new top release must first
-  write its own with `SIGNOFF_FLAGS=--record`). Every other sign-off check
-  of that top passed, DRC, LVS and levels among them.
-* Flat timing at the top: with the kit's Liberty 0.1.4 the top of r32
-  misses slow `func` setup by 0.100 ns at `u_log/spare_data_q[10]`, which
-  sign-off (0.1.3) reads at +0.113 ns. The channel of r32 passes all
-  sixteen scenes.
-* Clock trunks: the channel passes (0 of 285 in release 1.1). The top of
-  r32 has 14 of 612: eight trees with Metal2 and Metal3 runs beside the
-  partitions' corners (up to 112.0 um) and six two-pin links of 10.1 to
-  11.0 um. Trials r30 and r31 on another base left 7 of 572 each.
+* Clock trunks: the channel passes (0 of 285). The top of release 1.1
+  (r37) has 11 of 612: eight two-pin links with 10.1 to 57.1 um off
+  Metal4 and Metal5 (10 um allowed) and three three-pin tree nets with 20.3
+  to 37.0 um (15 um allowed). The misses follow where the tree's cells and
+  their pins' routing cells stand: the guide cut keeps a lower guide whole
+  where the pin's facing end lies in a cell without one (trial r38 tried
+  cutting it and broke the guides' joints).
 * Plain channels (review finding G3): the gap under `u_ch3` is 113.4 um
   wide with no rows in its west 810.7 um, and the spine's east end holds
-  rows without logic over 379.7 um in r32 (598 um in release 1.0). Four
-  floorplans were tried at global route (runs r19, r21 and r28). The last
-  puts each partition's pins on its short edge beside a central logic
+  rows without logic over 379.7 um in r32 and r37 (598 um in release 1.0).
+  Four floorplans were tried at global route (runs r19, r21 and r28). The
+  last puts each partition's pins on its short edge beside a central logic
   column, which removes both stretches, but it missed T5 to T6 by 2.1 ns
   and lost four trunk rules at the gap's mouth. It stays on branch
   `g3-column`.
-* Strict antennas pass at both levels of r32 (and in attempt A), but
-  release 1.0's top, the one signed off, still has one gate at 235.0.
-* Coupling: the check passes on r32 (longest channel wire beside a top
-  wire 2.2 um, no channel net coupled over the screen) and on attempt A's
-  layouts; release 1.0, the signed-off top, fails its screen on three
-  channel nets.
+* The hand-off of release 1.1 (`make handoff`, the generated tables of
+  doc/integration.rst and the readings of runs/handoff_views.rst) is not
+  built yet; what stands there is release 1.0's.
 * The sign-off is not complete until one build gives SIGNOFF PASS at both
   levels and every own check passes.
 
@@ -241,6 +270,13 @@ Weaknesses known from reading the RTL and from the reviews, not yet covered:
   their hold is judged by sign-off's `shift` mode.
 * The channel's hold ECO cuts every lower trunk guide that holds a pin, and
   the top's keeps guides over more than one routing cell whole.
+* The top's worst data slew is 0.922 ns (limit 1 ns) at
+  `g_evt[1].u_skid/place12755/A`, on a net that a channel output drives
+  (`u_ch1/evt_data[33]`). The ECO cannot size a channel's output cell;
+  32 pins stand over its 0.6 ns sizing target behind drivers that it may
+  not size (channel outputs, kept and fixed cells).
+* The flow's own steps and the channel's ECO still read the platform's
+  wire figures; only the top's ECO reads the fitted ones.
 
 ## Use
 
