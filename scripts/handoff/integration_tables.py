@@ -163,7 +163,8 @@ def supply_table(block, unit):
 
 
 # CLOCKS
-# The root is the clock's pin and the buffers that it drives. Insertion
+# The root is the clock's pin and the buffers that it drives; the antenna
+# diodes on the pin's net drive nothing and are left out. Insertion
 # delays are the views' earliest and latest clock tree arcs and sign-off's
 # mean arrival at the block's own registers, which the port budgets count
 # from.
@@ -180,7 +181,9 @@ def clock_table(block, unit, views, report):
             bterm = block.findBTerm(clock)
             if bterm is None or bterm.getNet() is None:
                 raise SystemExit(f"integration_tables: the clock {clock} of the view is no connected pin")
-            roots = sorted(iterm.getInst().getName() for iterm in bterm.getNet().getITerms() if iterm.isInputSignal())
+            roots = sorted(iterm.getInst().getName() for iterm in bterm.getNet().getITerms()
+                           if iterm.isInputSignal() and any(mterm.getIoType() == "OUTPUT"
+                                                            for mterm in iterm.getInst().getMaster().getMTerms()))
             earliest, latest = clock_tree(ports, clock, view)
             means = [(name, value) for name, value in figures.items()
                      if re.fullmatch(rf"clock_arrival_{clock}_func_{corner}_.*_ns", name)]
