@@ -64,9 +64,11 @@ hold; the top's include every channel copy. The channel's own checks were
 run again on r37's sign-off outputs and pass as in r32.
 
 What changed from release 1.0 is listed under "Changes after release 1.0".
-The hand-off of release 1.1 is not built yet (see "Open"): the hand-off in
-`build/handoff`, doc/integration.rst and runs/handoff_views.rst are still
-release 1.0's.
+The hand-off of release 1.1 (`make handoff`, at commit 0fca61b) holds the
+same kinds of files as release 1.0's below; doc/integration.rst carries
+its generated tables, and runs/r37_handoff.rst records how each view was
+read back: layout, Liberty and flat timing pass; the port margins differ
+from sign-off's because the views carry no derate, as in release 1.0.
 
 ## Release 1.0
 
@@ -235,9 +237,9 @@ Each item stands in signoff/pending with its figure and cause.
   column, which removes both stretches, but it missed T5 to T6 by 2.1 ns
   and lost four trunk rules at the gap's mouth. It stays on branch
   `g3-column`.
-* The hand-off of release 1.1 (`make handoff`, the generated tables of
-  doc/integration.rst and the readings of runs/handoff_views.rst) is not
-  built yet; what stands there is release 1.0's.
+* Hand-off of release 1.1: the Liberty views' port margins differ from
+  sign-off's in 40 of 72 port groups (no derate in the views), and the
+  sinks behind the fast view's `clk_ro` insertion were not read again.
 * The sign-off is not complete until one build gives SIGNOFF PASS at both
   levels and every own check passes.
 
