@@ -301,7 +301,10 @@ runs `signoff run` at each level and every own check with its failing case,
 and fails if any of them fails; it runs outside CI and takes hours. Its
 sign-off runs carry the release bars; a release whose figures moved first
 writes them with `make signoff SIGNOFF_FLAGS=--record` (sign-off refuses
-both flags in one run). Link
+both flags in one run). Run without the release bars, sign-off adds the
+kit's extra DRC decks, which at the top had not ended after 97 minutes (run
+r37); the top's figures were renewed there by a `--record --only` run of
+every check but drc, and DRC judged by the release run. Link
 `build/` to a folder outside the checkout before a long run. Stages are redone
 when the content of their sources changes.
 
