@@ -409,3 +409,13 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      - 0 (global, first route of the base)
      - 0 (drc passed)
      - 361,612 channel, 486,125 top
+   * - r39_trial_pin_end_guides_m1
+     - 0fca61b with a trial script (own build folder on trial r36's ECO database)
+     - dwarka_tqa
+     - lower trunk guides only at the pins' facing ends, with the Metal1 guide of a dropped cell; routed clean; trunks 7 of 612 (release 1.1: 11); not signed off, not kept yet
+     -
+     -
+     -
+     -
+     - 0 router violations
+     -

@@ -227,8 +227,10 @@ Each item stands in signoff/pending with its figure and cause.
   Metal4 and Metal5 (10 um allowed) and three three-pin tree nets with 20.3
   to 37.0 um (15 um allowed). The misses follow where the tree's cells and
   their pins' routing cells stand: the guide cut keeps a lower guide whole
-  where the pin's facing end lies in a cell without one (trial r38 tried
-  cutting it and broke the guides' joints).
+  where the pin's facing end lies in a cell without one. Trial r38 cut such
+  guides and broke the guides' joints; trial r39, which also drops the
+  Metal1 guide of the cut cell, routed clean with 7 of 612 on release
+  1.1's ECO database (not signed off, not in the flow yet).
 * Plain channels (review finding G3): the gap under `u_ch3` is 113.4 um
   wide with no rows in its west 810.7 um, and the spine's east end holds
   rows without logic over 379.7 um in r32 and r37 (598 um in release 1.0).
