@@ -27,3 +27,6 @@ against 0.166, 0.44 ohm/um on Metal2 against 2.5, and 20 ohm a via against
 2. Trial r36 takes the fitted figures. Not kept alone.
 
 Not run: the rest of sign-off and the own checks.
+
+The picture r35_dwarka_tqa.png is this trial's top, drawn by
+scripts/layout_picture.py from its final database.

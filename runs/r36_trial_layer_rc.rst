@@ -36,3 +36,6 @@ and three three-pin tree nets with 20.3 to 37.0 um (15 um allowed). Kept as comm
 
 Not run here: DRC, LVS and the rest of sign-off, and the other own checks
 (run r37 runs them on the committed build).
+
+The picture r36_dwarka_tqa.png is this trial's top, drawn by
+scripts/layout_picture.py from its final database.

@@ -28,3 +28,6 @@ is not in ``flow/trunk_guides.tcl``, and the trial's layout was not signed
 off.
 
 Not run: sign-off and the other own checks on this layout.
+
+The picture r39_dwarka_tqa.png is this trial's top, drawn by
+scripts/layout_picture.py from its final database.
