@@ -2,7 +2,8 @@ r37: release 1.1 of the top
 ===========================
 
 Release 1.1 of the top is commit ec80d79, with the channel of release 1.1
-(commit 42b3750, run r32), whose files ec80d79 does not change. It was
+(commit 42b3750, run r32), whose stages'
+inputs ec80d79 leaves equal in content, so they were not redone. It was
 built in the clean clone of run r32 (``build/`` linked to an empty folder
 there), fast-forwarded to ec80d79:
 

@@ -19,8 +19,8 @@ the channel of release 1.1, run r32_release_1_1).
 ## Release 1.1
 
 Release 1.1 is commit ec80d79 for the top (run r37_release_1_1) with the
-channel of commit 42b3750 (run r32_release_1_1), whose files ec80d79 does
-not change. Both were built in one clean clone with `build/` linked to an
+channel of commit 42b3750 (run r32_release_1_1), whose stages'
+inputs ec80d79 leaves equal in content, so they were not redone. Both were built in one clean clone with `build/` linked to an
 empty folder: r32 built the channel and the top's base, and r37 the top's
 ECO and every later step of commit ec80d79, reusing the stages whose inputs
 were equal in content. Both levels say **SIGNOFF PASS** with the release
