@@ -182,8 +182,8 @@ def clock_table(block, unit, views, report):
             if bterm is None or bterm.getNet() is None:
                 raise SystemExit(f"integration_tables: the clock {clock} of the view is no connected pin")
             roots = sorted(iterm.getInst().getName() for iterm in bterm.getNet().getITerms()
-                           if iterm.isInputSignal() and any(mterm.getIoType() == "OUTPUT"
-                                                            for mterm in iterm.getInst().getMaster().getMTerms()))
+                           if iterm.isInputSignal()
+                           and any(other.isOutputSignal() for other in iterm.getInst().getITerms()))
             earliest, latest = clock_tree(ports, clock, view)
             means = [(name, value) for name, value in figures.items()
                      if re.fullmatch(rf"clock_arrival_{clock}_func_{corner}_.*_ns", name)]
