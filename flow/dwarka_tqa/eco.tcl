@@ -57,7 +57,8 @@ proc eco_slack {label} {
 eco_slack "before"
 
 # FIXED CELLS
-# Everything the flow placed stays where it is. New and resized cells are
+# Everything the flow placed stays where it is, but for the ordinary cells
+# that make room for short trunk links (below). New and resized cells are
 # released for the legaliser afterwards.
 set block [ord::get_db_block]
 remove_fillers
@@ -184,7 +185,9 @@ proc trunk_nets {block} {
 # string where the window has no free run wide enough. The cost counts a
 # step across the rows four times: in trial r31, which counted both alike,
 # seven buffers went to the row beside their drivers' outputs, and the
-# router joined each with 10.1 to 12.7 um of Metal2 and Metal3. put_cell puts
+# router joined each with 10.1 to 12.7 um of Metal2 and Metal3. Where room
+# is made (below), where only spots that bring the pins within 7 um are
+# taken, a row counts once. put_cell puts
 # the cell there and locks it, so that the legaliser moves the new cells
 # round it rather than it.
 set site_rows [dict create]
@@ -199,8 +202,8 @@ foreach inst [$block getInsts] {
   dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-proc free_spot {inst pin_name target_x target_y reach_x reach_y} {
-  global site_rows row_cells
+proc free_spot {inst pin_name target_x target_y reach_x reach_y {room 0}} {
+  global site_rows row_cells movable
   set master [$inst getMaster]
   set width [$master getWidth]
   set height [$master getHeight]
@@ -214,7 +217,7 @@ proc free_spot {inst pin_name target_x target_y reach_x reach_y} {
     set taken {}
     if {[dict exists $row_cells $y]} {
       foreach cell [dict get $row_cells $y] {
-        if {[lindex $cell 2] ne $name} {
+        if {[lindex $cell 2] ne $name && !($room && [dict exists $movable [lindex $cell 2]])} {
           lappend taken [lrange $cell 0 1]
         }
       }
@@ -243,7 +246,7 @@ proc free_spot {inst pin_name target_x target_y reach_x reach_y} {
         if {$last < $first} continue
         set x [expr {$row_x0 + round(double($target_x - $pin_x - $row_x0) / $site) * $site}]
         set x [expr {min(max($x, $first), $last)}]
-        set cost [expr {abs($x + $pin_x - $target_x) + 4 * abs($y_pin - $target_y)}]
+        set cost [expr {abs($x + $pin_x - $target_x) + ($room ? 1 : 4) * abs($y_pin - $target_y)}]
         if {$best eq "" || $cost < [lindex $best 0]} {
           set best [list $cost $x $y $orient]
         }
@@ -283,6 +286,68 @@ proc put_cell {inst spot} {
 # driver's output, within 40 um and six rows, if they bring its input
 # nearer at free_spot's cost; chains in order from their heads.
 set dbu [$block getDbUnitsPerMicron]
+
+# A link's pins within 7 um of each other pass: on release 1.2's top
+# (run r44), every two-pin buffer link under 7.9 um between its pins took at
+# most 8.2 um of Metal2 and Metal3, and the five links that failed stood 8.4
+# to 10.4 um apart, the buffers diagonal in neighbouring rows. Where the free
+# sites leave a link longer (27 links of 8 to 12.5 um after this placement
+# on release 1.2's base), the nearest
+# spot within two rows that brings its pins within 7 um is taken even where
+# ordinary cells stand: they are released to the legaliser, which puts them
+# elsewhere. A cell that drives a clock net or stands on a trunk, and a kept
+# one, is never released; a flop's clock pin on a leaf net does not hold it.
+# link_length is the distance between the load's pin on a spot and the
+# driver's pin.
+set link_reach [expr {7 * $dbu}]
+set trunk [dict create]
+foreach net [trunk_nets $block] {
+  dict set trunk [$net getName] 1
+}
+set movable [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "LOCKED"} continue
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ([$iterm isOutputSignal] || [dict exists $trunk [$net getName]])} {
+      set clocked 1
+      break
+    }
+  }
+  if {!$clocked} {
+    dict set movable [$inst getName] 1
+  }
+}
+proc link_length {inst pin_name spot target_x target_y} {
+  lassign $spot cost x y orient
+  set master [$inst getMaster]
+  set box [[$master findMTerm $pin_name] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set pin_y [expr {$orient eq "MX" ? $y + [$master getHeight] - $pin_y : $y + $pin_y}]
+  return [expr {abs($x + $pin_x - $target_x) + abs($pin_y - $target_y)}]
+}
+proc make_room {inst spot} {
+  global row_cells movable
+  lassign $spot cost x y orient
+  set x1 [expr {$x + [[$inst getMaster] getWidth]}]
+  set kept {}
+  set released 0
+  foreach cell [dict get $row_cells $y] {
+    lassign $cell a b name
+    if {$a < $x1 && $b > $x && [dict exists $movable $name]} {
+      [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+      dict unset movable $name
+      incr released
+    } else {
+      lappend kept $cell
+    }
+  }
+  dict set row_cells $y $kept
+  return $released
+}
 set links [dict create]
 foreach net [trunk_nets $block] {
   if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
@@ -300,6 +365,8 @@ foreach net [trunk_nets $block] {
   dict set links [[$load getInst] getName] [list $load $driver]
 }
 set moved_links 0
+set roomed_links 0
+set released 0
 set kept_links 0
 while {[dict size $links] > 0} {
   set placed_now 0
@@ -310,8 +377,21 @@ while {[dict size $links] > 0} {
     lassign [$load getAvgXY] found x1 y1
     set now [expr {abs($x1 - $x0) + 4 * abs($y1 - $y0)}]
     set inst [$load getInst]
-    set spot [free_spot $inst [[$load getMTerm] getName] $x0 $y0 [expr {40 * $dbu}] [expr {6 * $row_height}]]
-    if {$spot ne "" && [lindex $spot 0] < $now} {
+    set pin [[$load getMTerm] getName]
+    set spot [free_spot $inst $pin $x0 $y0 [expr {40 * $dbu}] [expr {6 * $row_height}]]
+    if {$spot eq "" || [lindex $spot 0] >= $now} {
+      set spot ""
+    }
+    set reach [expr {$spot eq "" ? abs($x1 - $x0) + abs($y1 - $y0) : [link_length $inst $pin $spot $x0 $y0]}]
+    if {$reach > $link_reach} {
+      set room [free_spot $inst $pin $x0 $y0 [expr {40 * $dbu}] [expr {2 * $row_height}] 1]
+      if {$room ne "" && [link_length $inst $pin $room $x0 $y0] <= $link_reach} {
+        set spot $room
+        incr released [make_room $inst $room]
+        incr roomed_links
+      }
+    }
+    if {$spot ne ""} {
       put_cell $inst $spot
       incr moved_links
     } else {
@@ -324,7 +404,7 @@ while {[dict size $links] > 0} {
     error "eco.tcl: short trunk links form a loop"
   }
 }
-puts "eco.tcl: $moved_links buffers moved beside their drivers on short trunk links, $kept_links left"
+puts "eco.tcl: $moved_links buffers moved beside their drivers on short trunk links ($roomed_links where $released cells made room), $kept_links left"
 
 # CLOCK PORT DIODES
 # A clock port's net joins its tree's first gate only through the port, so
