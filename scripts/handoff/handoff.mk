@@ -64,8 +64,10 @@ test-check-integration-tables: $(INTEGRATION_TABLE_INPUTS)
 # GDS together in KLayout, each Liberty view in OpenSTA, the netlists with
 # their SPEF in the flat timing check, whose lines must equal the release's,
 # and the Liberty views' port margins against sign-off's.
-.PHONY: handoff-readings handoff-read-layout handoff-read-liberty handoff-read-timing handoff-port-margins
-handoff-readings: handoff-read-layout handoff-read-liberty handoff-read-timing handoff-port-margins
+.PHONY: handoff-readings handoff-read-layout handoff-read-liberty handoff-read-timing handoff-port-margins \
+	handoff-clock-insertion
+handoff-readings: handoff-read-layout handoff-read-liberty handoff-read-timing handoff-port-margins \
+	handoff-clock-insertion
 
 handoff-read-layout: $(HANDOFF)/MANIFEST
 	mkdir -p $(HANDOFF_READ)
@@ -115,12 +117,28 @@ handoff-port-margins: $(HANDOFF)/MANIFEST
 	$(PORT_MARGINS) --views $(HANDOFF)/lib --out $(HANDOFF_READ)/port_margins > $(HANDOFF_READ)/port_margins.log 2>&1; \
 		status=$$?; cat $(HANDOFF_READ)/port_margins.log; exit $$status
 
+# Each clock's insertion read flat on the hand-off at both corners, against
+# the latest insertion that doc/integration.rst budgets (its Clocks section).
+CLOCK_BUDGETS_fast := clk_ro=1.07
+CLOCK_BUDGETS_slow :=
+clock_insertion = CHECK_DIR=$(HANDOFF) CHECK_CORNER=$(1) CHECK_BUDGETS="$(2)" \
+	sta -no_init -exit scripts/handoff/clock_insertion.tcl
+handoff-clock-insertion: $(HANDOFF)/MANIFEST
+	mkdir -p $(HANDOFF_READ)
+	status=0; for corner in fast slow; do \
+		budgets="$(CLOCK_BUDGETS_fast)"; [ $$corner = fast ] || budgets="$(CLOCK_BUDGETS_slow)"; \
+		$(call clock_insertion,$$corner,$$budgets) > $(HANDOFF_READ)/clock_insertion_$$corner.log 2>&1 || status=1; \
+		grep -E "^(Liberty|INFO|PASS|FAIL|clock_insertion)" $(HANDOFF_READ)/clock_insertion_$$corner.log; \
+		grep -q "^clock_insertion dwarka_tqa $$corner: PASS" $(HANDOFF_READ)/clock_insertion_$$corner.log || status=1; \
+	done; exit $$status
+
 # READING TESTS
 # Each reading fails once on a bad copy of its input.
 .PHONY: test-handoff test-handoff-missing test-handoff-read-layout test-handoff-read-liberty \
-	test-handoff-read-timing test-handoff-port-margins
+	test-handoff-read-timing test-handoff-port-margins test-handoff-clock-insertion
 test-handoff: test-check-integration-tables test-handoff-missing test-handoff-read-layout \
-	test-handoff-read-liberty test-handoff-read-timing test-handoff-port-margins
+	test-handoff-read-liberty test-handoff-read-timing test-handoff-port-margins \
+	test-handoff-clock-insertion
 	@echo "test-handoff: every hand-off check failed on its bad input"
 
 # A sign-off output folder without the top's slow extraction.
@@ -181,3 +199,10 @@ test-handoff-port-margins: $(HANDOFF)/MANIFEST
 		> $(HANDOFF_TESTS)/margins/check.log 2>&1
 	grep -q "^func   slow   smp\* in  *setup .* FAIL .* worst smp0_data\[3\]" $(HANDOFF_TESTS)/margins/check.log
 	@echo "test-handoff-port-margins: the late setup was caught"
+
+# A budget of 0.5 ns on clk_ro at the fast corner, under its insertion.
+test-handoff-clock-insertion: $(HANDOFF)/MANIFEST
+	mkdir -p $(HANDOFF_TESTS)
+	! $(call clock_insertion,fast,clk_ro=0.5) > $(HANDOFF_TESTS)/clock_insertion.log 2>&1
+	grep -q "^FAIL clk_ro fast: insertion .* (budget 0.500 ns)" $(HANDOFF_TESTS)/clock_insertion.log
+	@echo "test-handoff-clock-insertion: the short budget was caught"
