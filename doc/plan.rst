@@ -635,6 +635,13 @@ um Metal3 run at its far pin. The blockages that were meant to keep Metal2
 and Metal3 from those nets are not read by the router in that session (run
 r45), so the rounds are plain reroutes; a session that reads them afresh
 also marks and reroutes the trunks' own Metal5 jogs (trial r41).
+From release 1.3 on, the top's ECO puts the load buffer of each short
+two-pin trunk link within 7 um of its driver's output where the free sites
+leave it further, releasing the ordinary cells that stand there to the
+legaliser, since every link under 7.9 um had passed in release 1.2 and its
+failing links stood 8.4 to 10.4 um apart; this left 2 of 612 (run r47),
+both links of the ``clk_ring`` delay chain that the tree builder stacked at
+the west end of its rows.
 
 Verification
 ------------

@@ -489,3 +489,23 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      -
      - 29,318 router violations (stopped)
      -
+   * - r47_release_1_3
+     - 46b333a (top from its ECO on; channel and top base of release 1.1, equal in content)
+     - both
+     - release 1.3: SIGNOFF PASS with the release bars at both levels (channel 30, top 31 checks); the ECO puts short trunk links' buffers within 7 um of their drivers, releasing ordinary cells, and the top's trunk misses fall from 6 to 2 of 612; own checks pass but the top's clock trunks (2 of 612) and plain channels
+     - +0.105 channel, +0.564 top
+     - 0.000
+     - +0.054 channel, +0.089 top (fast)
+     - 0 (global, first route of the base)
+     - 0 (drc passed)
+     - 361,612 channel, 485,771 top
+   * - r48_trial_short_links_mirrored
+     - 254820e (clean clone, build folder a copy of r47's; the route step again in trial variant eco21)
+     - dwarka_tqa
+     - ECO with short links placed by true pin distance, mirrored cells and released chain buffers (no link left between 7.7 and 25 um); the route step stopped: flow/antenna_pins.tcl left u_regs/_670_/A1 at 185.5 on Metal2 after two diodes, which the router joined above that Metal2 run
+     -
+     -
+     -
+     -
+     - 0 router violations (before the stop)
+     -
