@@ -10,11 +10,64 @@ drives the trigger and serves one readout port for all five logs. The channel
 partition `tqa_channel` is hardened once and placed four times in the top
 `dwarka_tqa`. The flow is OpenROAD-flow-scripts with the project's own hooks.
 
-![Release 1.2 of the top: the L outline with the empty notch at the top left, four channel partitions (green), the top core's trigger log SRAMs (blue), the top's filled rows (grey) and the TopMetal2 straps](doc/layout_dwarka_tqa.png)
+![Release 1.3 of the top: the L outline with the empty notch at the top left, four channel partitions (green), the top core's trigger log SRAMs (blue), the top's filled rows (grey) and the TopMetal2 straps](doc/layout_dwarka_tqa.png)
 
-The picture is the top of release 1.2 (run r44_release_1_2, drawn by
+The picture is the top of release 1.3 (run r47_release_1_3, drawn by
 scripts/layout_picture.py from its database; doc/layout_tqa_channel.png is
-the channel of releases 1.1 and 1.2, run r32_release_1_1).
+the channel of releases 1.1 to 1.3, run r32_release_1_1).
+
+## Release 1.3
+
+Release 1.3 is commit 46b333a for the top (run r47_release_1_3) with the
+channel of release 1.1 (commit 42b3750, run r32_release_1_1). 46b333a
+changes only the top's ECO, which now puts the load buffer of each short
+two-pin clock trunk link within 7 um of its driver where the free sites
+leave it further, releasing the ordinary cells there to the legaliser. It
+was built in a clean clone of 46b333a whose `build/` was a copy of release
+1.2's, so the channel and the top's base, whose inputs are equal in
+content, were taken as built; the top's ECO, route step, fill, final
+report, GDS and views were redone. Both levels say **SIGNOFF PASS** with
+the release bars (`signoff run --release`, run r47): 30 checks passed at
+the channel and 31 at the top, DRC, LVS and record among them, with the
+die_area goals. The top's figures in runs/signoff.csv come from a
+`--record` run of every check but drc; the channel's are r37's. The design
+is **not signed off as a whole**: two of the top's own checks fail, clock
+trunks (2 of 612, was 6) and plain channels (review finding G3). Every
+other own check passes at both levels. Each miss stands in signoff/pending.
+The main branch's flow files equal 46b333a's (commit 2ca5e11 put back the
+ECO after trial r48).
+
+| Target | Limit | Channel (r32, r37, r47) | Top (r47) |
+|---|---|---|---|
+| Qualified crossings per slot and channel | at least 137.5 M/s | 137.51 M/s | |
+| Samples to trigger | at most 22 clocks, fixed | 21 clocks | |
+| Setup, derated, slow / typical / fast | met in every mode | +0.105 / +0.622 / +0.911 ns | +0.564 / +2.188 / +2.927 ns |
+| Hold, slow / typical / fast | met in every mode | +0.215 / +0.131 / +0.054 ns | +0.297 / +0.166 / +0.089 ns |
+| Flat timing, Liberty 0.1.4 (kit) | met, both modes | slow setup +0.050 ns, fast hold +0.022 ns | slow setup +0.329 ns, fast hold +0.029 ns |
+| Flat timing, Liberty 0.1.3 (platform) | met, both modes | +0.105 ns, +0.054 ns | +0.541 ns, +0.036 ns |
+| Hold buffers | under 8% of cell area | 3.43% | 5.41% |
+| Static IR drop | 1.0% a level, per rail | 0.095% VDD, 0.092% VSS | 0.198% VDD, 0.174% VSS |
+| Grid current density | LEF DCCURRENTDENSITY | met, Metal1 at 23.6% | met, Metal1 at 38.5% |
+| Maximum transition | 1.0 ns data, 0.5 ns clock | met | met; data worst 0.936 ns, clock worst 0.356 ns (slow) |
+| SRAM clock slew | 0.15 ns | met at every corner | met at every corner |
+| Clock trunks on Metal4/Metal5 at double width | every trunk | **pass**, 0 of 285 | **2 of 612** nets carry Metal2-3 wire past the allowance (10.1 and 19.1 um against 10 um) |
+| Scan shift through every chain | exact | | pass on the released netlists: 12,398 / 2,078 / 619 flops |
+| Four-state reset (X check) | no unknown after reset | | pass |
+| Utilization at floorplan | 52% | 51.7% | |
+| Plain channels | under 40 um | 15.0 to 15.4 um | **fails**: the gap under `u_ch3` (113.4 um, west 810.7 um without rows) and the spine's east end (139.86 um, 379.7 um of rows without logic) |
+| DRC, LVS, router antennas | clean | clean | clean; density not checked |
+| Strict antenna check | ratio 200 | **pass** | **pass** |
+| Coupling to the other level's wires | 25% noise screen | | **pass**: longest channel wire beside a top wire 1.8 um; no net coupled over the screen; with the coupling, a path's setup moves by 15.9 ps and hold by 3.5 ps at most, and the worst slacks not at all |
+| Cell area, wire length, power | | 361,612 um2, 991,905 um, 28.24 mW | 485,771 um2, 2,512,014 um, 162.58 mW |
+| Bench on RTL | all runs pass | 12 of 12 | 12 of 12 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | passed in r47 | passed in r47 |
+
+The flat timing figures are the worst of both modes, slow setup and fast
+hold; the top's include every channel copy. The channel's own checks were
+run again on r47's sign-off outputs and pass as in r32, r37 and r44. The
+hand-off of release 1.3 (`make handoff` at commit d179555, whose flow
+files equal 46b333a's) holds the same kinds of files as release 1.0's
+below; runs/r47_release_1_3.rst records the readings of the views.
 
 ## Release 1.2
 
@@ -197,6 +250,37 @@ Known risks of release 1.0:
 * Clock trunks carry short Metal2 and Metal3 runs off the trunk layers.
 * The plain stretches of review finding G3 stand in the floorplan.
 
+## Changes after release 1.2
+
+In commit 46b333a (the top of release 1.3):
+
+* The top's ECO measures each short two-pin trunk link's pin distance.
+  Where the free sites leave it over 7 um, the load buffer takes the
+  nearest spot within two rows that brings it within 7 um, and the
+  ordinary cells that stand there (not a clock driver, a trunk cell or a
+  kept cell) are released to the legaliser (`flow/dwarka_tqa/eco.tcl`,
+  "Short trunk links"). In release 1.2 every link under 7.9 um passed and
+  the five failing links stood 8.4 to 10.4 um apart; release 1.3 has 2 of
+  612 misses, both in the `clk_ring` delay chain at the west end of its
+  rows (run r47).
+
+After release 1.3's build:
+
+* `make handoff-clock-insertion` (part of `handoff-readings`) reads each
+  clock's insertion flat on the hand-off at the fast and slow corners
+  (`scripts/handoff/clock_insertion.tcl`) and holds `clk_ro` at the fast
+  corner to the integration notes' budget; its failing case is
+  `test-handoff-clock-insertion`. Release 1.2 read 0.807 to 1.083 ns and
+  release 1.3 0.793 to 1.061 ns, so the budget went from 1.04 ns, 43 ps
+  short for release 1.2, to 1.07 ns (doc/integration.rst, "Clocks").
+* Tried and not kept: placing short links by the true pin distance, with
+  cells mirrored about their vertical axis and the chain's own buffers
+  released (trial r48, commit 254820e, undone by 2ca5e11). Its placement
+  left no link between 7.7 and 25 um, but the route step stopped: a gate
+  that its diodes did not protect, since the router joined them to the net
+  above the gate's Metal2 run, stayed over `flow/antenna_pins.tcl`'s 90%
+  margin (185.5 against a limit of 200).
+
 ## Changes after release 1.1
 
 In commit 44a6307 (the top of release 1.2):
@@ -308,30 +392,30 @@ Also after commit 42b3750:
 
 Each item stands in signoff/pending with its figure and cause.
 
-* Clock trunks: the channel passes (0 of 285). The top of release 1.2
-  (r44) has 6 of 612: five two-pin links between neighbouring buffers with
-  10.1 to 12.4 um off Metal4 and Metal5, and one link with a 13.0 um Metal3
-  run at its far pin (10 um allowed for two pins). The detailed router's
-  costs do not follow the guides' layers: it joins trunk pins on Metal2 and
-  Metal3 where those are free, and the short links' pins lie in
-  neighbouring routing cells whose lower guides it reads as one. Inside the
+* Clock trunks: the channel passes (0 of 285). The top of release 1.3
+  (r47) has 2 of 612, both links of the `clk_ring` delay chain that the
+  tree builder stacked in one column at the west end of its rows:
+  `delaynet_11_clk_ring` (buffers in neighbouring rows, 10.1 um off Metal4
+  and Metal5) and `delaynet_9_clk_ring` (its load put 18.4 um east of its
+  driver in the same row, 18.7 um on Metal3); 10 um are allowed for two
+  pins. The detailed router's costs do not follow the guides' layers: it
+  joins trunk pins on Metal2 and Metal3 where those are free. Inside the
   route step's session it takes no blockage or layer range set after its
-  first route (run r45), and a session of its own reroutes the trunks' own
-  Metal5 jogs (trial r41). A session of its own that took every trunk's
-  wire before routing all 613 with the blockages did not converge (trial
-  r46: 29,738 router violations, 29,318 after three rounds; not read which).
+  first route (run r45), a session of its own reroutes the trunks' own
+  Metal5 jogs (trial r41), and taking every trunk's wire before routing
+  all 613 with blockages did not converge (trial r46). Placing the links
+  by true pin distance with mirrored cells (trial r48) stopped on an
+  antenna margin.
 * Plain channels (review finding G3): the gap under `u_ch3` is 113.4 um
   wide with no rows in its west 810.7 um, and the spine's east end holds
-  rows without logic over 379.7 um in r32 and r37 (598 um in release 1.0).
+  rows without logic over 379.7 um in r32, r37, r44 and r47 (598 um in release 1.0).
   Four floorplans were tried at global route (runs r19, r21 and r28). The
   last puts each partition's pins on its short edge beside a central logic
   column, which removes both stretches, but it missed T5 to T6 by 2.1 ns
   and lost four trunk rules at the gap's mouth. It stays on branch
   `g3-column`.
-* Hand-off of release 1.2: the Liberty views' port margins differ from
-  sign-off's in 40 of 72 port groups (no derate in the views), and the
-  sinks behind the fast view's `clk_ro` insertion were not read again
-  after release 1.0.
+* Hand-off of release 1.3: the Liberty views' port margins differ from
+  sign-off's, since the views carry no derate (as in releases 1.0 to 1.2).
 * The sign-off is not complete until one build gives SIGNOFF PASS at both
   levels and every own check passes.
 
@@ -364,13 +448,16 @@ Weaknesses known from reading the RTL and from the reviews, not yet covered:
   their hold is judged by sign-off's `shift` mode.
 * The channel's hold ECO cuts every lower trunk guide that holds a pin, and
   the top's keeps guides over more than one routing cell whole.
-* The top's worst data slew is 0.922 ns (limit 1 ns) at
-  `g_evt[1].u_skid/place12755/A`, on a net that a channel output drives
-  (`u_ch1/evt_data[33]`). The ECO cannot size a channel's output cell;
+* The top's worst data slew is 0.936 ns in release 1.3 (limit 1 ns) at
+  `antenna_diode_190/A`, on a net that a channel output drives
+  (`u_ch1/evt_data[62]`); 0.922 ns in release 1.2. The ECO cannot size a channel's output cell;
   32 pins stand over its 0.6 ns sizing target behind drivers that it may
   not size (channel outputs, kept and fixed cells).
 * The flow's own steps and the channel's ECO still read the platform's
   wire figures; only the top's ECO reads the fitted ones.
+* `flow/antenna_pins.tcl` leaves a diode's joint to the router, which may
+  join it to the net above the gate's own run (trial r48), so a diode can
+  fail to protect its gate; the script then stops the route step.
 
 ## Use
 
