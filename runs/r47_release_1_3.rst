@@ -107,5 +107,31 @@ it cheaper than its place one row up, though the pins stand 18.4 um apart
 there (9.9 um before), and the router ran the link 18.7 um on Metal3. Trial
 r48 is the next attempt.
 
+Hand-off
+--------
+
+``make handoff`` at commit d179555 (its flow files equal 46b333a's), after
+``make integration-tables`` had rewritten doc/integration.rst's clock table
+(view insertions and sign-off means only), and ``make -k
+handoff-readings``::
+
+    handoff: clock trunk report of dwarka_tqa: FAIL, 612 trunks, 2 failing
+    handoff: PASS, 22 files, 247.0 MB, commit d179555fe3ea, in build/handoff
+    read_layout dwarka_tqa: PASS
+    read_liberty dwarka_tqa_fast.lib: PASS (and typ, slow: 372 signal pins, the same names as the LEF's)
+    same_timing: PASS, 25 lines of the release
+    port_margins dwarka_tqa: FAIL, 30 agree, 42 differ, 0 with the view off its own timing
+    PASS clk_ro fast: insertion 0.793 to 1.061 ns (budget 1.070 ns)
+    clock_insertion dwarka_tqa fast: PASS
+    INFO clk_ro slow: insertion 1.758 to 2.381 ns
+    clock_insertion dwarka_tqa slow: PASS
+    test-handoff-clock-insertion: the short budget was caught
+
+The port margins differ because the views carry no derate, as in releases
+1.0 to 1.2 (32 agreed there). The clock insertion reading is new with this
+release (commit 8a14aef); on release 1.2's hand-off it read ``clk_ro`` at
+0.807 to 1.083 ns at the fast corner, over the 1.04 ns that the
+integration notes then gave.
+
 The picture r47_dwarka_tqa.png is this run's top, drawn by
 scripts/layout_picture.py from its final database.

@@ -67,7 +67,11 @@ hold; the top's include every channel copy. The channel's own checks were
 run again on r47's sign-off outputs and pass as in r32, r37 and r44. The
 hand-off of release 1.3 (`make handoff` at commit d179555, whose flow
 files equal 46b333a's) holds the same kinds of files as release 1.0's
-below; runs/r47_release_1_3.rst records the readings of the views.
+below; runs/r47_release_1_3.rst records the readings of the views:
+layout, Liberty, flat timing (25 lines the same) and the new clock
+insertion reading (`clk_ro` 0.793 to 1.061 ns at the fast corner, budget
+1.07 ns) pass; the port margins differ from sign-off's in 42 of 72 port
+groups (30 agree), since the views carry no derate.
 
 ## Release 1.2
 
@@ -415,7 +419,8 @@ Each item stands in signoff/pending with its figure and cause.
   and lost four trunk rules at the gap's mouth. It stays on branch
   `g3-column`.
 * Hand-off of release 1.3: the Liberty views' port margins differ from
-  sign-off's, since the views carry no derate (as in releases 1.0 to 1.2).
+  sign-off's in 42 of 72 port groups, since the views carry no derate (as
+  in releases 1.0 to 1.2).
 * The sign-off is not complete until one build gives SIGNOFF PASS at both
   levels and every own check passes.
 
