@@ -107,6 +107,19 @@ it cheaper than its place one row up, though the pins stand 18.4 um apart
 there (9.9 um before), and the router ran the link 18.7 um on Metal3. Trial
 r48 is the next attempt.
 
+The kit's extra DRC decks
+-------------------------
+
+Sign-off's drc check alone, without the release bars, on the same top, as
+in runs r43 and r44::
+
+    signoff run signoff/dwarka_tqa.toml --only drc --out build/signoff/dwarka_tqa_drc_full -j 6
+    PASS  drc          3 of 3 items passed, 7170 s
+            note: density was not checked
+
+It ran 862 KLayout rules with no violation. Density is not judged by
+sign-off's drc check.
+
 Hand-off
 --------
 

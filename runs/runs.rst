@@ -492,7 +492,7 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
    * - r47_release_1_3
      - 46b333a (top from its ECO on; channel and top base of release 1.1, equal in content)
      - both
-     - release 1.3: SIGNOFF PASS with the release bars at both levels (channel 30, top 31 checks); the ECO puts short trunk links' buffers within 7 um of their drivers, releasing ordinary cells, and the top's trunk misses fall from 6 to 2 of 612; own checks pass but the top's clock trunks (2 of 612) and plain channels
+     - release 1.3: SIGNOFF PASS with the release bars at both levels (channel 30, top 31 checks), and the kit's extra DRC decks pass at the top (862 rules); the ECO puts short trunk links' buffers within 7 um of their drivers, releasing ordinary cells, and the top's trunk misses fall from 6 to 2 of 612; own checks pass but the top's clock trunks (2 of 612) and plain channels
      - +0.105 channel, +0.564 top
      - 0.000
      - +0.054 channel, +0.089 top (fast)

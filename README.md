@@ -55,7 +55,7 @@ ECO after trial r48).
 | Four-state reset (X check) | no unknown after reset | | pass |
 | Utilization at floorplan | 52% | 51.7% | |
 | Plain channels | under 40 um | 15.0 to 15.4 um | **fails**: the gap under `u_ch3` (113.4 um, west 810.7 um without rows) and the spine's east end (139.86 um, 379.7 um of rows without logic) |
-| DRC, LVS, router antennas | clean | clean | clean; density not checked |
+| DRC, LVS, router antennas | clean | clean | clean; the kit's extra DRC decks pass too (862 rules, run r47); density not checked |
 | Strict antenna check | ratio 200 | **pass** | **pass** |
 | Coupling to the other level's wires | 25% noise screen | | **pass**: longest channel wire beside a top wire 1.8 um; no net coupled over the screen; with the coupling, a path's setup moves by 15.9 ps and hold by 3.5 ps at most, and the worst slacks not at all |
 | Cell area, wire length, power | | 361,612 um2, 991,905 um, 28.24 mW | 485,771 um2, 2,512,014 um, 162.58 mW |
