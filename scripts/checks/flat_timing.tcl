@@ -22,25 +22,14 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty [scene_liberty $revision $name]
 read_liberty [glob $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_${corner}_*.lib]
 
-# The channel's netlist is read first, so that the top's partitions link to
-# it as modules.
 set channel [info exists ::env(CHECK_CHANNEL_NETLIST)]
-if {$channel} {
-  read_verilog $::env(CHECK_CHANNEL_NETLIST)
-}
-read_verilog $::env(CHECK_NETLIST)
-link_design $level
-read_spef [string map [list %CORNER% $name] $::env(CHECK_SPEF)]
-if {$channel} {
-  set copies [get_cells -quiet -filter "ref_name == tqa_channel" *]
-  if {[llength $copies] == 0} {
-    puts "FAIL $corner $mode $revision: $level holds no tqa_channel instance"
-    puts "flat_timing $level $corner $mode $revision: FAIL"
-    exit 1
-  }
-  foreach copy $copies {
-    read_spef -path [get_full_name $copy] [string map [list %CORNER% $name] $::env(CHECK_CHANNEL_SPEF)]
-  }
+set blocks [expr {$channel ? [list $::env(CHECK_CHANNEL_NETLIST) \
+  [string map [list %CORNER% $name] $::env(CHECK_CHANNEL_SPEF)]] : {}}]
+set copies [read_flat $level $::env(CHECK_NETLIST) [string map [list %CORNER% $name] $::env(CHECK_SPEF)] {*}$blocks]
+if {$channel && [llength $copies] == 0} {
+  puts "FAIL $corner $mode $revision: $level holds no tqa_channel instance"
+  puts "flat_timing $level $corner $mode $revision: FAIL"
+  exit 1
 }
 
 # The grade's derates come with on-chip variation analysis, which removes the

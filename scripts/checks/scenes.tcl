@@ -43,3 +43,25 @@ proc scene_liberty {revision name} {
   puts "Liberty $revision: $path ([string trim $revision_line])"
   return $path
 }
+
+# FLAT READ
+# Reads a level's netlist and its extraction. At the top, the channel's
+# netlist is read first, so that the top's partitions link to it as
+# modules, and its extraction goes into every tqa_channel copy. Returns the
+# copies.
+proc read_flat {level netlist spef {channel_netlist ""} {channel_spef ""}} {
+  if {$channel_netlist ne ""} {
+    read_verilog $channel_netlist
+  }
+  read_verilog $netlist
+  link_design $level
+  read_spef $spef
+  set copies {}
+  if {$channel_netlist ne ""} {
+    set copies [get_cells -quiet -filter "ref_name == tqa_channel" *]
+    foreach copy $copies {
+      read_spef -path [get_full_name $copy] $channel_spef
+    }
+  }
+  return $copies
+}

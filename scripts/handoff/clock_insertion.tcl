@@ -12,21 +12,13 @@ set corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set corner $::env(CHECK_CORNER)
 set name [dict get $corners $corner]
 set root [pwd]
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-puts "Liberty: $platform/sg13g2_stdcell_$name.lib"
-read_liberty $platform/sg13g2_stdcell_$name.lib
-read_liberty [glob $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_${corner}_*.lib]
+source [file join [file dirname [file normalize [info script]]] .. checks scenes.tcl]
+read_liberty [scene_liberty platform $name]
+read_liberty [glob $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_${corner}_*.lib]
 
 cd $::env(CHECK_DIR)
-read_verilog netlist/tqa_channel.v
-read_verilog netlist/dwarka_tqa.v
-link_design dwarka_tqa
-read_spef spef/dwarka_tqa_$name.spef
-set copies [get_cells -quiet -filter "ref_name == tqa_channel" *]
-foreach copy $copies {
-  read_spef -path [get_full_name $copy] spef/tqa_channel_$name.spef
-}
+set copies [read_flat dwarka_tqa netlist/dwarka_tqa.v spef/dwarka_tqa_$name.spef \
+  netlist/tqa_channel.v spef/tqa_channel_$name.spef]
 set ::clock_tree_built 1
 read_sdc constraints/dwarka_tqa.func.sdc
 cd $root
