@@ -182,14 +182,18 @@ proc trunk_nets {block} {
 # edge. free_spot finds the place on a free run of sites, within a window
 # round a target point, that brings the given pin of a cell nearest that
 # point, in the row's own orientation: {cost x y orientation}, or an empty
-# string where the window has no free run wide enough. The cost counts a
-# step across the rows four times: in trial r31, which counted both alike,
-# seven buffers went to the row beside their drivers' outputs, and the
-# router joined each with 10.1 to 12.7 um of Metal2 and Metal3. Where room
-# is made (below), where only spots that bring the pins within 7 um are
-# taken, a row counts once. put_cell puts
-# the cell there and locks it, so that the legaliser moves the new cells
-# round it rather than it.
+# string where the window has no free run wide enough. The place may mirror
+# the cell about its vertical axis (MY in an R0 row, R180 in an MX row),
+# which the cells' symmetry allows, where that brings the pin nearer. The
+# cost is the distance between the pin and the point. (Up to run r47 a step
+# across the rows counted four times and no cell was mirrored: in trial r31,
+# which counted both alike, seven buffers went to the row beside their
+# drivers' outputs at 10.1 to 12.7 um of Metal2 and Metal3, since their
+# input pins lie 6.4 um from their drivers' outputs in the cells' own
+# orientation; in r47 the weight put buffers in their drivers' rows 18.4 um
+# from those outputs, and the router ran one such link 18.7 um on Metal3.)
+# put_cell puts the cell there and locks it, so that the legaliser moves
+# the new cells round it rather than it.
 set site_rows [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -202,8 +206,9 @@ foreach inst [$block getInsts] {
   dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set mirrored [dict create R0 MY MX R180]
 proc free_spot {inst pin_name target_x target_y reach_x reach_y {room 0}} {
-  global site_rows row_cells movable
+  global site_rows row_cells movable mirrored
   set master [$inst getMaster]
   set width [$master getWidth]
   set height [$master getHeight]
@@ -224,8 +229,8 @@ proc free_spot {inst pin_name target_x target_y reach_x reach_y {room 0}} {
     }
     set taken [lsort -integer -index 0 $taken]
     foreach segment $segments {
-      lassign $segment row_x0 row_x1 orient site
-      set y_pin [expr {$orient eq "MX" ? $y + $height - $pin_y : $y + $pin_y}]
+      lassign $segment row_x0 row_x1 row_orient site
+      set y_pin [expr {$row_orient eq "MX" ? $y + $height - $pin_y : $y + $pin_y}]
       set x0 [expr {max($row_x0, $target_x - $reach_x)}]
       set x1 [expr {min($row_x1, $target_x + $reach_x)}]
       set gaps {}
@@ -244,11 +249,14 @@ proc free_spot {inst pin_name target_x target_y reach_x reach_y {room 0}} {
         set first [expr {$row_x0 + (($a - $row_x0 + $site - 1) / $site) * $site}]
         set last [expr {$row_x0 + (($b - $width - $row_x0) / $site) * $site}]
         if {$last < $first} continue
-        set x [expr {$row_x0 + round(double($target_x - $pin_x - $row_x0) / $site) * $site}]
-        set x [expr {min(max($x, $first), $last)}]
-        set cost [expr {abs($x + $pin_x - $target_x) + ($room ? 1 : 4) * abs($y_pin - $target_y)}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-          set best [list $cost $x $y $orient]
+        foreach orient [list $row_orient [dict get $mirrored $row_orient]] {
+          set offset [expr {$orient eq $row_orient ? $pin_x : $width - $pin_x}]
+          set x [expr {$row_x0 + round(double($target_x - $offset - $row_x0) / $site) * $site}]
+          set x [expr {min(max($x, $first), $last)}]
+          set cost [expr {abs($x + $offset - $target_x) + abs($y_pin - $target_y)}]
+          if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $x $y $orient]
+          }
         }
       }
     }
@@ -256,7 +264,7 @@ proc free_spot {inst pin_name target_x target_y reach_x reach_y {room 0}} {
   return $best
 }
 proc put_cell {inst spot} {
-  global row_cells
+  global row_cells movable
   lassign $spot cost x y orient
   set name [$inst getName]
   if {[$inst isPlaced]} {
@@ -272,6 +280,7 @@ proc put_cell {inst spot} {
   $inst setLocation $x $y
   $inst setPlacementStatus LOCKED
   dict lappend row_cells $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] $name]
+  dict unset movable $name
 }
 
 # SHORT TRUNK LINKS
@@ -284,22 +293,25 @@ proc put_cell {inst spot} {
 # link of 35 um took 43.5 um of Metal2 and Metal3. Each buffer that a
 # two-pin trunk within 50 um feeds goes to the free sites nearest its
 # driver's output, within 40 um and six rows, if they bring its input
-# nearer at free_spot's cost; chains in order from their heads.
+# nearer; chains in order from their heads.
 set dbu [$block getDbUnitsPerMicron]
 
-# A link's pins within 7 um of each other pass: on release 1.2's top
-# (run r44), every two-pin buffer link under 7.9 um between its pins took at
+# A link's pins within 7.5 um of each other pass: on release 1.2's top (run
+# r44), every two-pin buffer link under 7.9 um between its pins took at
 # most 8.2 um of Metal2 and Metal3, and the five links that failed stood 8.4
 # to 10.4 um apart, the buffers diagonal in neighbouring rows. Where the free
-# sites leave a link longer (27 links of 8 to 12.5 um after this placement
-# on release 1.2's base), the nearest
-# spot within two rows that brings its pins within 7 um is taken even where
-# ordinary cells stand: they are released to the legaliser, which puts them
-# elsewhere. A cell that drives a clock net or stands on a trunk, and a kept
-# one, is never released; a flop's clock pin on a leaf net does not hold it.
-# link_length is the distance between the load's pin on a spot and the
-# driver's pin.
-set link_reach [expr {7 * $dbu}]
+# sites leave a link longer (27 links of 8 to 12.5 um on release 1.2's
+# base), the nearest spot within two rows that brings its pins within 7.5 um
+# is taken even where ordinary cells stand, or buffers of links not placed
+# yet: they are released to the legaliser, which puts them elsewhere, and
+# such a buffer takes a place of its own when its turn comes. A cell that
+# drives a clock net or stands on a trunk already placed, and a kept one, is
+# never released; a flop's clock pin on a leaf net does not hold it. In run
+# r47 this left two of 612 trunks over the allowance, both in the clk_ring
+# delay chain that the tree builder stacked at the west end of its rows,
+# where no place beside a driver was free. link_length is the distance
+# between the load's pin on a spot and the driver's pin.
+set link_reach [expr {round(7.5 * $dbu)}]
 set trunk [dict create]
 foreach net [trunk_nets $block] {
   dict set trunk [$net getName] 1
@@ -326,7 +338,8 @@ proc link_length {inst pin_name spot target_x target_y} {
   set box [[$master findMTerm $pin_name] getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set pin_y [expr {$orient eq "MX" ? $y + [$master getHeight] - $pin_y : $y + $pin_y}]
+  set pin_x [expr {$orient in {MY R180} ? [$master getWidth] - $pin_x : $pin_x}]
+  set pin_y [expr {$orient in {MX R180} ? $y + [$master getHeight] - $pin_y : $y + $pin_y}]
   return [expr {abs($x + $pin_x - $target_x) + abs($pin_y - $target_y)}]
 }
 proc make_room {inst spot} {
@@ -364,6 +377,9 @@ foreach net [trunk_nets $block] {
   if {abs($x1 - $x0) + abs($y1 - $y0) > 50 * $dbu} continue
   dict set links [[$load getInst] getName] [list $load $driver]
 }
+dict for {name link} $links {
+  dict set movable $name 1
+}
 set moved_links 0
 set roomed_links 0
 set released 0
@@ -375,7 +391,7 @@ while {[dict size $links] > 0} {
     if {[dict exists $links [[$driver getInst] getName]]} continue
     lassign [$driver getAvgXY] found x0 y0
     lassign [$load getAvgXY] found x1 y1
-    set now [expr {abs($x1 - $x0) + 4 * abs($y1 - $y0)}]
+    set now [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
     set inst [$load getInst]
     set pin [[$load getMTerm] getName]
     set spot [free_spot $inst $pin $x0 $y0 [expr {40 * $dbu}] [expr {6 * $row_height}]]
@@ -398,6 +414,7 @@ while {[dict size $links] > 0} {
       incr kept_links
     }
     dict unset links $name
+    dict unset movable $name
     incr placed_now
   }
   if {$placed_now == 0} {
@@ -405,7 +422,6 @@ while {[dict size $links] > 0} {
   }
 }
 puts "eco.tcl: $moved_links buffers moved beside their drivers on short trunk links ($roomed_links where $released cells made room), $kept_links left"
-
 # CLOCK PORT DIODES
 # A clock port's net joins its tree's first gate only through the port, so
 # only a diode protects that gate while the lower metals are etched. In run
