@@ -116,6 +116,125 @@ if {[llength $fresh] > 0} {
   detailed_route {*}$::all_args
 }
 
+# A DIODE UNDER THE RUN
+# A gate pin whose net holds one of these diodes already and is still over
+# the margin had it joined above the Metal2 run that loads the gate: beside
+# the gate, in its own row, the router reaches a diode by a horizontal Metal3
+# wire (u_regs/_670_/A1 of trial r48 kept 186 to 188 on Metal2 after five
+# diodes). The next diode goes where the run itself passes over a free place
+# in a row, so that a Via1 from the run joins it. The run is the Metal2 wire
+# that touches the gate pin and what touches that on Metal2. Returns the
+# diode's origin and orientation nearest to the pin, or nothing where the
+# net holds no such diode yet or no place under the run is free.
+proc under_run {iterm block diode_master} {
+  set net [$iterm getNet]
+  set earlier 0
+  foreach other [$net getITerms] {
+    if {[[[$other getInst] getMaster] getName] eq [$diode_master getName]
+        && [string match antenna_pin_* [[$other getInst] getName]]} {
+      incr earlier
+    }
+  }
+  if {$earlier == 0 || [$net getWire] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+    return ""
+  }
+
+  # The net's Metal2 rectangles, and the run among them
+  set rects {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "Metal2"} {
+        lappend rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  odb::delete_dbWirePathShape $path_shape
+  set pin [$iterm getBBox]
+  set run [list [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]]
+  set grown 1
+  while {$grown} {
+    set grown 0
+    set left {}
+    foreach rect $rects {
+      lassign $rect x0 y0 x1 y1
+      set touches 0
+      foreach part $run {
+        lassign $part a0 b0 a1 b1
+        if {$x0 <= $a1 && $a0 <= $x1 && $y0 <= $b1 && $b0 <= $y1} {
+          set touches 1
+          break
+        }
+      }
+      if {$touches} {
+        lappend run $rect
+        set grown 1
+      } else {
+        lappend left $rect
+      }
+    }
+    set rects $left
+  }
+
+  # The diode's pin offset from its origin
+  set anode [$diode_master findMTerm A]
+  set offset [expr {([[$anode getBBox] xMin] + [[$anode getBBox] xMax]) / 2}]
+  set width [$diode_master getWidth]
+  set height [$diode_master getHeight]
+
+  # Free places: each row that an upright piece of the run crosses, at the
+  # site under the piece's centre line.
+  set gate_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set gate_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set run_x0 [tcl::mathfunc::min {*}[lmap rect $run {lindex $rect 0}]]
+  set run_x1 [tcl::mathfunc::max {*}[lmap rect $run {lindex $rect 2}]]
+  set near {}
+  foreach inst [$block getInsts] {
+    set ibox [$inst getBBox]
+    if {[$ibox xMax] > $run_x0 - $width && [$ibox xMin] < $run_x1 + $width} {
+      lappend near [list [$ibox xMin] [$ibox yMin] [$ibox xMax] [$ibox yMax]]
+    }
+  }
+  set best ""
+  foreach rect [lrange $run 1 end] {
+    lassign $rect x0 y0 x1 y1
+    if {$y1 - $y0 < $x1 - $x0} continue
+    set x [expr {($x0 + $x1) / 2}]
+    foreach row [$block getRows] {
+      set rbox [$row getBBox]
+      if {[$rbox yMax] <= $y0 || [$rbox yMin] >= $y1 || [$rbox yMax] - [$rbox yMin] != $height} continue
+      set site [[$row getSite] getWidth]
+      set origin [expr {[$rbox xMin] + (($x - $offset - [$rbox xMin]) / $site) * $site}]
+      foreach left [list $origin [expr {$origin + $site}]] {
+        set right [expr {$left + $width}]
+        if {$left < [$rbox xMin] || $right > [$rbox xMax]} continue
+        if {$left + [[$anode getBBox] xMin] > $x || $left + [[$anode getBBox] xMax] < $x} continue
+        set free 1
+        foreach ibox $near {
+          lassign $ibox i0 j0 i1 j1
+          if {$i0 < $right && $i1 > $left && $j0 < [$rbox yMax] && $j1 > [$rbox yMin]} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} continue
+        set distance [expr {abs($x - $gate_x) + abs(([$rbox yMin] + [$rbox yMax]) / 2 - $gate_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $left [$rbox yMin] [$row getOrient]]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  return [lrange $best 1 end]
+}
+
 # ROUNDS
 # Each round reads the router's ratio of every gate pin on each metal layer
 # from the checker's full report. A layer whose required ratio is above the
@@ -250,6 +369,14 @@ for {set round 1} {1} {incr round} {
       set row [$box yMin]
     }
     $diode setLocation [expr {([$box xMin] + [$box xMax] - [$diode_master getWidth]) / 2}] $row
+    set spot [under_run $iterm $block $diode_master]
+    if {$spot ne ""} {
+      lassign $spot x y orient
+      $diode setOrient $orient
+      $diode setLocation $x $y
+      puts [format "antenna_pins.tcl: %s goes under the gate's Metal2 run at (%.2f, %.2f)" \
+        [$diode getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect [$iterm getNet]
     lappend added $diode $iterm
