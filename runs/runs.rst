@@ -509,3 +509,13 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      -
      - 0 router violations (before the stop)
      -
+   * - r49_trial_diode_under_run
+     - cd00ce3 (the route step's script in a session that loads r48's stopped database, trial variant eco22)
+     - dwarka_tqa
+     - a repeated diode goes under the gate's Metal2 run: u_regs/_670_/A1 under the margin in one round (a diode in the neighbouring row had not helped); trunk rerouting 58, 2, 1 nets; the trunk report fails 1 of 612 (g_deskew[2].u_deskew/t3_clk, 17.7 um off Metal4 and Metal5), both clk_ring links pass
+     -
+     -
+     -
+     -
+     - 0 router violations
+     -
