@@ -641,7 +641,14 @@ leave it further, releasing the ordinary cells that stand there to the
 legaliser, since every link under 7.9 um had passed in release 1.2 and its
 failing links stood 8.4 to 10.4 um apart; this left 2 of 612 (run r47),
 both links of the ``clk_ring`` delay chain that the tree builder stacked at
-the west end of its rows.
+the west end of its rows. From release 1.4 on, that placement counts the
+true distance between the pins, may mirror a cell about its vertical axis
+where that brings its pin nearer, and may release the buffers of links not
+placed yet; and ``flow/antenna_pins.tcl`` puts a repeated diode under the
+gate's own Metal2 run, where the router had joined the diodes beside the
+gate above that run and the route step stopped (trials r48 and r49). Both
+levels' trunks pass in release 1.4 (0 of 285 and 0 of 612, run r50); the
+top's route step rerouted 5 trunk nets, then 1, then none.
 
 Verification
 ------------
