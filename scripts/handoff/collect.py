@@ -111,7 +111,7 @@ def main():
 
     # CLOCK TRUNKS
     # The report goes along whatever its verdict, but it must have one.
-    trunks = re.findall(rf"^clock_trunks {top}: (PASS|FAIL.*)$", open(arguments.trunks).read(), re.M)
+    trunks = re.findall(rf"^clock_trunks {top}: ((?:PASS|FAIL)\b.*)$", open(arguments.trunks).read(), re.M)
     if len(trunks) != 1:
         fail(f"{arguments.trunks} gives no verdict, so the clock trunk check did not run")
     verdicts.append(f"clock trunk report of {top}: {trunks[0]}")

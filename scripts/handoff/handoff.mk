@@ -134,10 +134,10 @@ handoff-clock-insertion: $(HANDOFF)/MANIFEST
 
 # READING TESTS
 # Each reading fails once on a bad copy of its input.
-.PHONY: test-handoff test-handoff-missing test-handoff-read-layout test-handoff-read-liberty \
-	test-handoff-read-timing test-handoff-port-margins test-handoff-clock-insertion
-test-handoff: test-check-integration-tables test-handoff-missing test-handoff-read-layout \
-	test-handoff-read-liberty test-handoff-read-timing test-handoff-port-margins \
+.PHONY: test-handoff test-handoff-missing test-handoff-trunk-verdict test-handoff-read-layout \
+	test-handoff-read-liberty test-handoff-read-timing test-handoff-port-margins test-handoff-clock-insertion
+test-handoff: test-check-integration-tables test-handoff-missing test-handoff-trunk-verdict \
+	test-handoff-read-layout test-handoff-read-liberty test-handoff-read-timing test-handoff-port-margins \
 	test-handoff-clock-insertion
 	@echo "test-handoff: every hand-off check failed on its bad input"
 
@@ -158,6 +158,18 @@ test-handoff-missing: $(HANDOFF)/MANIFEST
 		$(HANDOFF_TESTS)/missing/check.log
 	test ! -e $(HANDOFF_TESTS)/missing/handoff
 	@echo "test-handoff-missing: the missing extraction stopped the hand-off"
+
+# The clock trunk report of the hand-off without its last line, the verdict.
+test-handoff-trunk-verdict: $(HANDOFF)/MANIFEST
+	rm -rf $(HANDOFF_TESTS)/trunk_verdict && mkdir -p $(HANDOFF_TESTS)/trunk_verdict
+	sed '$$d' $(HANDOFF)/reports/clock_trunks_dwarka_tqa.log > $(HANDOFF_TESTS)/trunk_verdict/clock_trunks.log
+	! python3 scripts/handoff/collect.py --out $(HANDOFF_TESTS)/trunk_verdict/handoff --top $(dwarka_tqa_FINAL) \
+		--signoff $(SIGNOFF_OUT) --levels $(HANDOFF_LEVELS) \
+		--trunks $(HANDOFF_TESTS)/trunk_verdict/clock_trunks.log --pins $(HANDOFF)/pin_order.rst \
+		> $(HANDOFF_TESTS)/trunk_verdict/check.log 2>&1
+	grep -q "^handoff: FAIL, .*clock_trunks.log gives no verdict" $(HANDOFF_TESTS)/trunk_verdict/check.log
+	test ! -e $(HANDOFF_TESTS)/trunk_verdict/handoff
+	@echo "test-handoff-trunk-verdict: the report without a verdict stopped the hand-off"
 
 # The LEF with the pin trig_valid renamed.
 test-handoff-read-layout: $(HANDOFF)/MANIFEST
