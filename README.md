@@ -10,11 +10,73 @@ drives the trigger and serves one readout port for all five logs. The channel
 partition `tqa_channel` is hardened once and placed four times in the top
 `dwarka_tqa`. The flow is OpenROAD-flow-scripts with the project's own hooks.
 
-![Release 1.3 of the top: the L outline with the empty notch at the top left, four channel partitions (green), the top core's trigger log SRAMs (blue), the top's filled rows (grey) and the TopMetal2 straps](doc/layout_dwarka_tqa.png)
+![Release 1.4 of the top: the L outline with the empty notch at the top left, four channel partitions (green), the top core's trigger log SRAMs (blue), the top's filled rows (grey) and the TopMetal2 straps](doc/layout_dwarka_tqa.png)
 
-The picture is the top of release 1.3 (run r47_release_1_3, drawn by
+The picture is the top of release 1.4 (run r50_release_1_4, drawn by
 scripts/layout_picture.py from its database; doc/layout_tqa_channel.png is
-the channel of releases 1.1 to 1.3, run r32_release_1_1).
+the channel of releases 1.1 to 1.4, run r32_release_1_1, whose database
+release 1.4 rebuilt equal in content).
+
+## Release 1.4
+
+Release 1.4 is commit cd00ce3 for both levels (run r50_release_1_4). It
+changes two flow files against release 1.3: the top's ECO places the load
+buffer of each short two-pin clock trunk link by the true distance between
+the pins, mirroring a cell where that brings its pin nearer, and
+`flow/antenna_pins.tcl` puts a repeated antenna diode under its gate's own
+Metal2 run. It was built in a clean clone of cd00ce3 whose `build/` was a
+copy of release 1.3's. The changed antenna script made the channel's route
+step run again; its database, netlist and views came out byte for byte
+equal to release 1.1's, so the channel is the same design as in releases
+1.1 to 1.3. Both levels say **SIGNOFF PASS** with the release bars
+(`signoff run --release`, run r50): 30 checks passed at the channel and
+31 at the top, DRC, LVS and record among them, with the die_area goals.
+The top's figures in runs/signoff.csv come from a `--record` run of every
+check but drc (run r50); the channel's are r37's. The design is **not
+signed off as a whole**: one own check fails, plain channels at the top
+(review finding G3), which stands in signoff/pending. Every other own
+check passes at both levels, clock trunks among them (0 of 285 and 0 of
+612) for the first time. The figures below are run r50's, from commit
+cd00ce3's build.
+
+| Target | Limit | Channel (r32, r37, r50) | Top (r50) |
+|---|---|---|---|
+| Qualified crossings per slot and channel | at least 137.5 M/s | 137.51 M/s | |
+| Samples to trigger | at most 22 clocks, fixed | 21 clocks | |
+| Setup, derated, slow / typical / fast | met in every mode | +0.105 / +0.622 / +0.911 ns | +0.596 / +2.191 / +2.931 ns |
+| Hold, slow / typical / fast | met in every mode | +0.215 / +0.131 / +0.054 ns | +0.308 / +0.180 / +0.074 ns |
+| Flat timing, Liberty 0.1.4 (kit) | met, both modes | slow setup +0.050 ns, fast hold +0.022 ns | slow setup +0.327 ns, fast hold +0.024 ns |
+| Flat timing, Liberty 0.1.3 (platform) | met, both modes | +0.105 ns, +0.054 ns | +0.541 ns, +0.036 ns |
+| Hold buffers | under 8% of cell area | 3.43% | 5.43% |
+| Static IR drop | 1.0% a level, per rail | 0.095% VDD, 0.092% VSS | 0.222% VDD, 0.165% VSS |
+| Grid current density | LEF DCCURRENTDENSITY | met, Metal1 at 23.6% | met, Metal1 at 43.3% |
+| Maximum transition | 1.0 ns data, 0.5 ns clock | met | met; data worst 0.893 ns, clock worst 0.352 ns (slow) |
+| SRAM clock slew | 0.15 ns | met at every corner | met at every corner |
+| Clock trunks on Metal4/Metal5 at double width | every trunk | **pass**, 0 of 285 | **pass**, 0 of 612 |
+| Scan shift through every chain | exact | | pass on the released netlists: 12,398 / 2,078 / 619 flops |
+| Four-state reset (X check) | no unknown after reset | | pass |
+| Utilization at floorplan | 52% | 51.7% | |
+| Plain channels | under 40 um | 15.0 to 15.4 um | **fails**: the gap under `u_ch3` (113.4 um, west 810.7 um without rows) and the spine's east end (139.86 um, 379.7 um of rows without logic) |
+| DRC, LVS, router antennas | clean | clean | clean; the kit's extra DRC decks: see below; density not checked |
+| Strict antenna check | ratio 200 | **pass** | **pass** |
+| Coupling to the other level's wires | 25% noise screen | | **pass**: longest channel wire beside a top wire 14.3 um; no net coupled over the screen; with the coupling, a path's setup moves by 13.1 ps and hold by 1.5 ps at most, and the worst slacks by 0.2 ps at most |
+| Cell area, wire length, power | | 361,612 um2, 991,905 um, 28.24 mW | 485,737 um2, 2,510,698 um, 162.56 mW |
+| Bench on RTL | all runs pass | 12 of 12 | 12 of 12 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | passed in r50 | passed in r50 |
+
+The flat timing figures are the worst of both modes, slow setup and fast
+hold; the top's include every channel copy. The channel's own checks were
+run again on r50's sign-off outputs and pass as in r32 to r47. The kit's
+extra DRC decks (sign-off's drc check alone) were still running on
+release 1.4's top when this was written; release 1.3's top passed them
+(862 rules, run r47). The hand-off of release 1.4 (`make handoff` at
+commit 20eb0dc, whose flow files equal cd00ce3's) holds the same 22 kinds
+of files as release 1.0's below; runs/r50_release_1_4.rst records its
+readings: layout, Liberty, flat timing (25 lines the same) and clock
+insertion pass, with `clk_ro` at 0.794 to 1.070 ns at the fast corner,
+equal to its 1.07 ns budget with no margin; the port margins differ from
+sign-off's in 42 of 72 port groups (30 agree), since the views carry no
+derate.
 
 ## Release 1.3
 
@@ -34,8 +96,8 @@ die_area goals. The top's figures in runs/signoff.csv come from a
 is **not signed off as a whole**: two of the top's own checks fail, clock
 trunks (2 of 612, was 6) and plain channels (review finding G3). Every
 other own check passes at both levels. Each miss stands in signoff/pending.
-The main branch's flow files equal 46b333a's (commit 2ca5e11 put back the
-ECO after trial r48).
+Until release 1.4 the main branch's flow files equalled 46b333a's
+(commit 2ca5e11 put back the ECO after trial r48).
 
 | Target | Limit | Channel (r32, r37, r47) | Top (r47) |
 |---|---|---|---|
@@ -254,6 +316,31 @@ Known risks of release 1.0:
 * Clock trunks carry short Metal2 and Metal3 runs off the trunk layers.
 * The plain stretches of review finding G3 stand in the floorplan.
 
+## Changes after release 1.3
+
+In commit cd00ce3 (release 1.4):
+
+* The top's ECO places each short two-pin trunk link's load buffer by the
+  true distance between the pins, may mirror a cell about its vertical
+  axis where that brings its pin nearer, and may release the buffers of
+  links not placed yet (commit 979b0fe, trial r48's placement). It left no
+  link between 7.7 and 25 um on release 1.2's base.
+* `flow/antenna_pins.tcl`: a gate pin whose net already holds one of the
+  route step's diodes and is still over the margin gets its next diode
+  under its own Metal2 run, at the free place nearest to the pin, where a
+  Via1 joins it. Beside the gate the router had joined each diode by a
+  Metal3 wire above that run, so no diode protected it and trial r48's
+  route step stopped (trial r49). In release 1.4 the one such pin
+  (`u_regs/_670_/A1`) went under the margin in the second round.
+
+After release 1.4's build:
+
+* `scripts/handoff/collect.py` reads a passing clock trunk report with its
+  counts (`PASS, 612 trunks, 0 failing`); it had taken only a bare `PASS`,
+  which no check prints, so the first hand-off of release 1.4 stopped.
+  `test-handoff-trunk-verdict` (part of `test-handoff`) gives it a report
+  without a verdict and sees the hand-off stop.
+
 ## Changes after release 1.2
 
 In commit 46b333a (the top of release 1.3):
@@ -396,31 +483,19 @@ Also after commit 42b3750:
 
 Each item stands in signoff/pending with its figure and cause.
 
-* Clock trunks: the channel passes (0 of 285). The top of release 1.3
-  (r47) has 2 of 612, both links of the `clk_ring` delay chain that the
-  tree builder stacked in one column at the west end of its rows:
-  `delaynet_11_clk_ring` (buffers in neighbouring rows, 10.1 um off Metal4
-  and Metal5) and `delaynet_9_clk_ring` (its load put 18.4 um east of its
-  driver in the same row, 18.7 um on Metal3); 10 um are allowed for two
-  pins. The detailed router's costs do not follow the guides' layers: it
-  joins trunk pins on Metal2 and Metal3 where those are free. Inside the
-  route step's session it takes no blockage or layer range set after its
-  first route (run r45), a session of its own reroutes the trunks' own
-  Metal5 jogs (trial r41), and taking every trunk's wire before routing
-  all 613 with blockages did not converge (trial r46). Placing the links
-  by true pin distance with mirrored cells (trial r48) stopped on an
-  antenna margin.
 * Plain channels (review finding G3): the gap under `u_ch3` is 113.4 um
   wide with no rows in its west 810.7 um, and the spine's east end holds
-  rows without logic over 379.7 um in r32, r37, r44 and r47 (598 um in release 1.0).
+  rows without logic over 379.7 um in r32, r37, r44, r47 and r50 (598 um in release 1.0).
   Four floorplans were tried at global route (runs r19, r21 and r28). The
   last puts each partition's pins on its short edge beside a central logic
   column, which removes both stretches, but it missed T5 to T6 by 2.1 ns
   and lost four trunk rules at the gap's mouth. It stays on branch
   `g3-column`.
-* Hand-off of release 1.3: the Liberty views' port margins differ from
+* Hand-off of release 1.4: the Liberty views' port margins differ from
   sign-off's in 42 of 72 port groups, since the views carry no derate (as
-  in releases 1.0 to 1.2).
+  in releases 1.0 to 1.3).
+* The kit's extra DRC decks on release 1.4's top: running when this was
+  written (release 1.3's passed, run r47).
 * The sign-off is not complete until one build gives SIGNOFF PASS at both
   levels and every own check passes.
 
@@ -453,16 +528,25 @@ Weaknesses known from reading the RTL and from the reviews, not yet covered:
   their hold is judged by sign-off's `shift` mode.
 * The channel's hold ECO cuts every lower trunk guide that holds a pin, and
   the top's keeps guides over more than one routing cell whole.
-* The top's worst data slew is 0.936 ns in release 1.3 (limit 1 ns) at
+* The top's worst data slew is 0.893 ns in release 1.4 (limit 1 ns) at
+  `g_evt[1].u_skid/_1092_/B`; 0.936 ns in release 1.3 at
   `antenna_diode_190/A`, on a net that a channel output drives
-  (`u_ch1/evt_data[62]`); 0.922 ns in release 1.2. The ECO cannot size a channel's output cell;
+  (`u_ch1/evt_data[62]`), and 0.922 ns in release 1.2. The ECO cannot size a channel's output cell;
   32 pins stand over its 0.6 ns sizing target behind drivers that it may
   not size (channel outputs, kept and fixed cells).
 * The flow's own steps and the channel's ECO still read the platform's
   wire figures; only the top's ECO reads the fitted ones.
-* `flow/antenna_pins.tcl` leaves a diode's joint to the router, which may
-  join it to the net above the gate's own run (trial r48), so a diode can
-  fail to protect its gate; the script then stops the route step.
+* `flow/antenna_pins.tcl` still leaves a first diode's joint to the
+  router, which may join it above the gate's own run (trial r48); only a
+  repeated diode goes under the run, and where no place under the run is
+  free it goes beside the gate again, so the script can still stop the
+  route step. Its walk over a net's wire repeats, in Tcl, the wire-path
+  walk that five Python scripts hold (`flow/layer_rc.py`,
+  `flow/dwarka_tqa/trunk_blocks.py`, `scripts/checks/clock_trunks.py`,
+  `scripts/checks/coupling.py`, `tests/checks/neighbour_wire.py`), since
+  the route step's hooks run in Tcl.
+* `clk_ro`'s latest insertion at the fast corner meets the integration
+  notes' 1.07 ns budget with no margin in release 1.4 (1.070 ns).
 
 ## Use
 
