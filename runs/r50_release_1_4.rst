@@ -52,8 +52,10 @@ top and four for the channel.
 * The kit's extra DRC decks: sign-off's drc check alone, without the
   release bars (``--only drc --out build/signoff/dwarka_tqa_drc_full``).
 * ``make integration-tables`` (its clock table changed), then ``make
-  handoff`` and ``make -k handoff-readings`` at commit 20eb0dc, whose flow
-  files equal cd00ce3's.
+  handoff`` and ``make -k handoff-readings`` at commit 20eb0dc, and again,
+  with ``make -k handoff-readings test-handoff``, at commit 4f40522, whose
+  integration notes describe this release; both commits' flow files equal
+  cd00ce3's.
 
 Sign-off
 --------
@@ -137,7 +139,9 @@ passing trunk report only as the bare word ``PASS``, while the check
 prints ``PASS, 612 trunks, 0 failing``, a line no release had given
 before. Commit 20eb0dc reads both verdicts with their counts, and
 ``test-handoff-trunk-verdict`` feeds the collector the report without its
-verdict and sees the hand-off stop. Then, at 20eb0dc::
+verdict and sees the hand-off stop. Then, at 20eb0dc, and with the same
+lines at 4f40522 (``handoff: PASS, 22 files, 247.1 MB, commit
+4f405222060e``)::
 
     handoff: clock trunk report of dwarka_tqa: PASS, 612 trunks, 0 failing
     handoff: PASS, 22 files, 247.1 MB, commit 20eb0dc46008, in build/handoff
@@ -151,8 +155,11 @@ verdict and sees the hand-off stop. Then, at 20eb0dc::
     clock_insertion dwarka_tqa slow: PASS
     test-handoff-trunk-verdict: the report without a verdict stopped the hand-off
 
-The port margins differ because the views carry no derate, as in releases
-1.0 to 1.3. ``clk_ro``'s latest fast insertion reads 1.070 ns, equal to
+At 4f40522 every hand-off reading also failed once on its bad input
+(``test-handoff``: integration tables, missing extraction, trunk verdict,
+layout, Liberty, flat timing, port margins, clock insertion). The port
+margins differ because the views carry no derate, as in releases 1.0 to
+1.3. ``clk_ro``'s latest fast insertion reads 1.070 ns, equal to
 its budget at the reading's 1 ps resolution: it passes with no margin
 (release 1.3: 1.061 ns).
 

@@ -70,7 +70,7 @@ run again on r50's sign-off outputs and pass as in r32 to r47. The kit's
 extra DRC decks (sign-off's drc check alone) were still running on
 release 1.4's top when this was written; release 1.3's top passed them
 (862 rules, run r47). The hand-off of release 1.4 (`make handoff` at
-commit 20eb0dc, whose flow files equal cd00ce3's) holds the same 22 kinds
+commit 4f40522, whose flow files equal cd00ce3's) holds the same 22 kinds
 of files as release 1.0's below; runs/r50_release_1_4.rst records its
 readings: layout, Liberty, flat timing (25 lines the same) and clock
 insertion pass, with `clk_ro` at 0.794 to 1.070 ns at the fast corner,
