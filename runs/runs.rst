@@ -522,7 +522,7 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
    * - r50_release_1_4
      - cd00ce3 (both levels; channel route step redone, equal in content to release 1.1's)
      - both
-     - release 1.4: SIGNOFF PASS with the release bars at both levels (channel 30, top 31 checks); the ECO places short trunk links by true pin distance with mirrored cells, a repeated antenna diode goes under its gate's Metal2 run; clock trunks pass at both levels (0 of 285, 0 of 612); every own check passes but plain channels (G3)
+     - release 1.4: SIGNOFF PASS with the release bars at both levels (channel 30, top 31 checks), and the kit's extra DRC decks pass at the top (862 rules); the ECO places short trunk links by true pin distance with mirrored cells, a repeated antenna diode goes under its gate's Metal2 run; clock trunks pass at both levels (0 of 285, 0 of 612); every own check passes but plain channels (G3)
      - +0.105 channel, +0.596 top
      - 0.000
      - +0.054 channel, +0.074 top (fast)

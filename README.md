@@ -57,7 +57,7 @@ cd00ce3's build.
 | Four-state reset (X check) | no unknown after reset | | pass |
 | Utilization at floorplan | 52% | 51.7% | |
 | Plain channels | under 40 um | 15.0 to 15.4 um | **fails**: the gap under `u_ch3` (113.4 um, west 810.7 um without rows) and the spine's east end (139.86 um, 379.7 um of rows without logic) |
-| DRC, LVS, router antennas | clean | clean | clean; the kit's extra DRC decks: see below; density not checked |
+| DRC, LVS, router antennas | clean | clean | clean; the kit's extra DRC decks pass too (862 rules, run r50); density not checked |
 | Strict antenna check | ratio 200 | **pass** | **pass** |
 | Coupling to the other level's wires | 25% noise screen | | **pass**: longest channel wire beside a top wire 14.3 um; no net coupled over the screen; with the coupling, a path's setup moves by 13.1 ps and hold by 1.5 ps at most, and the worst slacks by 0.2 ps at most |
 | Cell area, wire length, power | | 361,612 um2, 991,905 um, 28.24 mW | 485,737 um2, 2,510,698 um, 162.56 mW |
@@ -67,9 +67,8 @@ cd00ce3's build.
 The flat timing figures are the worst of both modes, slow setup and fast
 hold; the top's include every channel copy. The channel's own checks were
 run again on r50's sign-off outputs and pass as in r32 to r47. The kit's
-extra DRC decks (sign-off's drc check alone) were still running on
-release 1.4's top when this was written; release 1.3's top passed them
-(862 rules, run r47). The hand-off of release 1.4 (`make handoff` at
+extra DRC decks (sign-off's drc check alone, 6,531 s) pass on release
+1.4's top with no violation. The hand-off of release 1.4 (`make handoff` at
 commit 4f40522, whose flow files equal cd00ce3's) holds the same 22 kinds
 of files as release 1.0's below; runs/r50_release_1_4.rst records its
 readings: layout, Liberty, flat timing (25 lines the same) and clock
@@ -481,7 +480,9 @@ Also after commit 42b3750:
 
 ## Open
 
-Each item stands in signoff/pending with its figure and cause.
+The one failing own check, plain channels, stands in signoff/pending with
+its figure, cause and attempts; the item after it is a reading of the
+hand-off.
 
 * Plain channels (review finding G3): the gap under `u_ch3` is 113.4 um
   wide with no rows in its west 810.7 um, and the spine's east end holds
@@ -494,8 +495,6 @@ Each item stands in signoff/pending with its figure and cause.
 * Hand-off of release 1.4: the Liberty views' port margins differ from
   sign-off's in 42 of 72 port groups, since the views carry no derate (as
   in releases 1.0 to 1.3).
-* The kit's extra DRC decks on release 1.4's top: running when this was
-  written (release 1.3's passed, run r47).
 * The sign-off is not complete until one build gives SIGNOFF PASS at both
   levels and every own check passes.
 
