@@ -6,8 +6,9 @@ requirements and the plan. Each finding below was shown with a failing case.
 The first table holds the findings against the original plan, the second
 the cases raised by a later reading of the plan, and the third the findings
 against this project's own specification (the plan and the interface). The
-last two hold the findings against the changes after placement and against
-the wider gap and the clock regions.
+next two hold the findings against the changes after placement and against
+the wider gap and the clock regions, and the last two those against the
+floorplans that followed release 1.4.
 
 The fifth column names the bench run (``+test=NAME``), the check (a make
 target) or the flow run that shows the fix, or that shows the finding still
@@ -436,3 +437,107 @@ cases on.
        misses, 8 hold misses) against none at 113.4 um.
      - runs r15 and r16
      - nothing
+
+Findings against the turned partitions
+--------------------------------------
+
+The floorplan of run r51 turned ``u_ch0`` by 180 degrees and mirrored
+``u_ch3`` about X, so that two partitions faced the spine and the gap from
+their two ends, with each channel's deskew, event skid and T2 in a fence
+beside its pins and T1 in a fence at the notch's corner. One reader with
+the requirements and the plan worked cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 26 17 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Still lacks
+   * - F1
+     - Channel 0's edges run from T4 at the spine's east end to T5 in the
+       top core, at least 1,675 um through the spine and the vertical
+       channel, in two stages (T4 to T5, T5 to T6) that keep no share for
+       wire. Channel 3's run from the gap's west end at least 1,305 um.
+     - serious
+     - The floorplan was not taken on. Its first global route overflowed
+       on the same nets, on the narrow way past the SRAMs' east ends, and
+       no later form converged (run r51).
+     - run r51
+     - nothing
+   * - F2
+     - The strip between ``u_ch3`` and the notch (1,460.64 x 102.06 um) and
+       the one between the notch and ``u_ch0`` hold no registers, 5.0% of
+       the L, and the plan does not name them.
+     - minor
+     - Not taken on with the floorplan. Requirement 7 bounds channels
+       between partitions; both strips face the ADC capture block. In the
+       floorplan of run r53 the strip under the notch holds T1, T2 and
+       channel 3's stages as in release 1.4.
+     - run r53
+     - nothing
+   * - F3
+     - T1's fence lies in none of the plan's clock regions, and the plan
+       gives no figure for its skew to T2.
+     - minor
+     - Not taken on with the floorplan. The floorplan of run r53 has no T1
+       fence; its T1 registers join the spine's region as before.
+     - run r53
+     - nothing
+   * - F4
+     - The channel boundary budget (4.4 + 0.9 ns of logic and 0.25 ns of
+       skew) needs 5.55 ns of underated logic where a stage gives 5.476 ns.
+     - minor
+     - Open. The budget holds in every release's flat timing, which reads
+       the real skew; the plan's sum is not corrected yet.
+     - ``make check-flat-timing-dwarka_tqa`` on each release
+     - the plan's budget sum
+
+Findings against the plain gap and the wide vertical channel
+------------------------------------------------------------
+
+The floorplan of run r53 makes the gap a plain channel of 37.8 um, widens
+the vertical channel to 327.84 um in the same area, fences channel 2's
+stages beside the gap's mouth and moves the ring and test pins, with the
+ring's first node, to the spine's east end. One reader with the
+requirements and the plan worked cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 26 17 15
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Still lacks
+   * - D1
+     - The 37.8 um gap has 180 horizontal tracks on Metal3 and Metal5 for
+       ``u_ch2``'s 214 wires and three double-width clock trunks (217
+       tracks).
+     - serious
+     - The router takes the rest on the Metal5 tracks that the channel's
+       abstract leaves free over ``u_ch2`` and ``u_ch3``. Global routing
+       converged (run r53).
+     - run r53
+     - nothing
+   * - D2
+     - The plan's clock regions still name the gap under ``u_ch3``, which
+       now has no rows, and channel 2's fence lies in none of the regions.
+     - minor
+     - The plan names the regions that the tree script forms: channel 2's
+       fence joins the top core's region, and ``u_ch2``'s three clock pins,
+       under the eight sinks of a region, stay on each clock's own net.
+     - run r53 (tree step's log)
+     - nothing
+   * - D3
+     - The boundary budget sum exceeds a stage by 0.05 ns, as F4.
+     - minor
+     - Open, as F4.
+     - ``make check-flat-timing-dwarka_tqa``
+     - the plan's budget sum
+

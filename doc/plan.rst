@@ -615,10 +615,13 @@ tree holds slew at the SRAM clock pins to 0.15 ns. At the top, the
 ``clk_core`` root sits at the notch's inner corner and feeds T1 first, and the
 top tree is balanced against the channels' insertion delay as their timing
 views give it. Each top clock's register and clock gate sinks are split into
-four regions (the spine, the gap under ``u_ch3``, the vertical channel beside
-the middle row and the top core), each with a buffer of its own at its
-sinks' centre, so that no branch of the tree crosses a partition. The
-partitions' and SRAMs' clock pins join the region that they face. Clock
+regions (the spine with the strip under the notch, the vertical channel
+beside the middle row and the top core, which takes channel 2's fence
+beside the gap's mouth), each with a buffer of its own at its sinks'
+centre, so that no branch of the tree crosses a partition. The partitions'
+and SRAMs' clock pins join the region that they face. The plain gap holds
+only ``u_ch2``'s three clock pins, fewer than a leaf buffer's eight, so
+they stay on each clock's own net. Clock
 gates are ``sg13g2_slgcp_1`` behind ``tqa_clock_gate``, one for each
 pipeline group enabled by a valid bit (38 in a channel, 23 at the top).
 

@@ -529,3 +529,33 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      - 0 (global, first route of the base)
      - 0 (drc passed)
      - 361,612 channel, 485,737 top
+   * - r51_trial_turned_partitions
+     - b9993da and 331986d (branch g3-r180)
+     - dwarka_tqa
+     - floorplan with u_ch0 rotated 180 and u_ch3 mirrored about X, stage fences beside each partition's pins: channel check passes at placement (b9993da); global route overflowed over u_ch1's east end (5,368 after 20 rounds) and, in a third form, over u_ch3's corner (17,444 after 30); stopped
+     -
+     -
+     -
+     - 5,368; 17,444 (global, stopped)
+     -
+     -
+   * - r52_trial_plain_gap_turned_u_ch0
+     - 596ac17 (branch g3-r180b) and branch g3-r180c
+     - dwarka_tqa
+     - plain 37.8 um gap, vertical channel 327.84 um, u_ch0 rotated 180: channel check passes at placement; global route 4,542 after 60 rounds over u_ch3's and u_ch2's corners; stopped
+     -
+     -
+     -
+     - 4,542 (global, stopped)
+     -
+     -
+   * - r53_trial_plain_gap_ring_node
+     - 8ddb6ec (branch g3-d)
+     - dwarka_tqa
+     - plain 37.8 um gap, vertical channel 327.84 um, ring node fenced at the spine's east end, partitions as in release 1.4: channel check passes at placement; global route ends with 17 overflows after the router took the trunk rule off one clk_ro net (GRT-0273)
+     -
+     -
+     - -0.219 (global route, before the ECO)
+     - 17 (global)
+     -
+     - 469,030 after the tree

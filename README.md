@@ -17,6 +17,32 @@ scripts/layout_picture.py from its database; doc/layout_tqa_channel.png is
 the channel of releases 1.1 to 1.4, run r32_release_1_1, whose database
 release 1.4 rebuilt equal in content).
 
+## Floorplan after release 1.4
+
+The top's floorplan in the flow is no longer release 1.4's; release 1.4
+(commit cd00ce3) stays the signed-off build, and the figures in the table
+below are its own. The gap under `u_ch3` is now a plain channel of 37.8 um
+without rows, and the vertical channel takes its height at 327.84 um within
+the same area (3,268.32 x 1,848.42 um, 6,041,220 um2 against the die_area
+goal of 6,042,000 um2). Channel 2's deskew and event skid are fenced beside
+the gap's mouth. The ring and test pins enter on the east edge at the spine,
+and the ring's first node with the top's registers fills the spine's east
+end, so that the spine holds logic over its whole length. The partitions
+keep release 1.4's orientations and views, and the notch pins their order.
+In trial r53 (commit 8ddb6ec) the channel check (`make
+check-channels-dwarka_tqa`) passes at placement for the first time: every channel between
+partitions is a logic channel or plain and under 40 um. Its global route
+ended with 17 overflows after the router took the trunk rule off one
+`clk_ro` net (GRT-0273). The trial's detailed route, ECO and sign-off had
+not ended when these files were written, so nothing of this floorplan is
+signed off yet, and G3 stays in signoff/pending.
+runs/r53_trial_plain_gap_ring_node.rst records how far it got. Two trials
+before it turned `u_ch0` by 180 degrees and did not converge at global route
+(runs r51 and r52). The plan's "Floorplan" gives the design, and
+doc/design_review.rst the findings of one reading of each changed floorplan
+(F1 to F4, D1 to D3). doc/integration.rst still describes release 1.4's
+hand-off.
+
 ## Release 1.4
 
 Release 1.4 is commit cd00ce3 for both levels (run r50_release_1_4). It
@@ -484,14 +510,19 @@ The one failing own check, plain channels, stands in signoff/pending with
 its figure, cause and attempts; the item after it is a reading of the
 hand-off.
 
-* Plain channels (review finding G3): the gap under `u_ch3` is 113.4 um
-  wide with no rows in its west 810.7 um, and the spine's east end holds
-  rows without logic over 379.7 um in r32, r37, r44, r47 and r50 (598 um in release 1.0).
-  Four floorplans were tried at global route (runs r19, r21 and r28). The
-  last puts each partition's pins on its short edge beside a central logic
-  column, which removes both stretches, but it missed T5 to T6 by 2.1 ns
-  and lost four trunk rules at the gap's mouth. It stays on branch
-  `g3-column`.
+* Plain channels (review finding G3): in every release the gap under
+  `u_ch3` is 113.4 um wide with no rows in its west 810.7 um, and the
+  spine's east end holds rows without logic over 379.7 um in r32, r37,
+  r44, r47 and r50 (598 um in release 1.0). Four floorplans were tried at
+  global route in runs r19, r21 and r28, and two more in runs r51 and r52.
+  The floorplan now in the flow (run r53, above) passes the channel check
+  at placement and routes globally with 17 overflows; it needs its
+  detailed route, ECO, sign-off and own checks, and then a release. Its
+  log SRAMs' north edge lies under a TopMetal2 strap's edge, so the grid
+  step leaves 58 vias to their supply pins out there (PDN-0110); a plain
+  channel of 5.04 um under `u_ch1` in place of 17.64 um would put them as in
+  release 1.4. The router took the trunk rule off one `clk_ro` net, which
+  the trunk report would fail unless the ECO's route gives it back.
 * Hand-off of release 1.4: the Liberty views' port margins differ from
   sign-off's in 42 of 72 port groups, since the views carry no derate (as
   in releases 1.0 to 1.3).
