@@ -424,9 +424,11 @@ cases on.
        with the spine and the gap as 30.24 um plain channels. The channel
        check passes on both, but T5 to T6 missed by 2.1 ns after the repair
        at global route and four trunk rules were lost at the gap's mouth, so
-       it had no review and was not taken on.
-     - ``make check-channels-dwarka_tqa``, which fails on release 1.0 (run
-       r23); runs r19 and r28
+       it had no review and was not taken on. Runs r51 to r53 follow in the
+       last two tables: the floorplan of r53, now in the flow, passes the
+       channel check at placement and has no release yet.
+     - ``make check-channels-dwarka_tqa``, which fails on releases 1.0 to
+       1.4 and passes on run r53's placement; runs r19, r28 and r51 to r53
      - a floorplan that keeps every plain stretch under 40 um and routes
        as the present one does
    * - G4
@@ -520,11 +522,13 @@ requirements and the plan worked cases through it.
        ``u_ch2``'s 214 wires and three double-width clock trunks (217
        tracks).
      - serious
-     - The router takes the rest on the Metal5 tracks that the channel's
-       abstract leaves free over ``u_ch2`` and ``u_ch3``. Global routing
-       converged (run r53).
+     - Open. The router takes the rest on the Metal5 tracks that the
+       channel's abstract leaves free over the partitions, but global
+       routing ended with 17 overflows, most of them at the gap's mouth,
+       and took the trunk rule off three clock nets (run r53).
      - run r53
-     - nothing
+     - a route of the gap's mouth without overflow and with every trunk
+       rule kept
    * - D2
      - The plan's clock regions still name the gap under ``u_ch3``, which
        now has no rows, and channel 2's fence lies in none of the regions.

@@ -87,3 +87,29 @@ at the start on ``g_deskew[2].u_deskew/t3_pos_q[15]`` (channel 2's
 qualified edges through the gap); hold at -0.219 ns on
 ``g_deskew[1].u_deskew/t3_valid_q[0]``. The antenna repair put in 199
 diodes.
+
+The global route after the antenna repair, an incremental route over the
+whole block, ran single-threaded for over 80 minutes and took the trunk
+rule off two more clock nets::
+
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_1_2_clk_core
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_3_2_0_clk_ro_core13584_regs
+
+It had not ended, and the step had written no database, when these
+records were committed; the detailed route, the ECO and sign-off of this
+floorplan were not run. The clock trunk report fails any trunk net
+without the rule, so the three nets would fail it unless the ECO gives the
+rule back before its route and the route keeps it.
+
+What is open
+------------
+
+* The gap's mouth is where the overflow stays: ``u_ch2``'s 214 wires leave
+  a 37.8 um channel with 180 tracks on Metal3 and Metal5 (review finding
+  D1), and the router takes the rest over the partitions' corners. The
+  trunk rules that it takes off follow from that congestion.
+* The log SRAMs' north edge lies 0.36 um under a TopMetal2 VDD strap, so the
+  grid step leaves 58 Metal4 vias at their north ends out; a plain channel
+  of 5.04 um under ``u_ch1`` would place them as in release 1.4.
+* Timing, hold area, IR drop, antennas and the trunk report of this
+  floorplan are unread.
