@@ -525,7 +525,7 @@ requirements and the plan worked cases through it.
      - Open. The router takes the rest on the Metal5 tracks that the
        channel's abstract leaves free over the partitions, but global
        routing ended with 17 overflows, most of them at the gap's mouth,
-       and took the trunk rule off three clock nets (run r53).
+       and took the trunk rule off four clock nets (run r53).
      - run r53
      - a route of the gap's mouth without overflow and with every trunk
        rule kept

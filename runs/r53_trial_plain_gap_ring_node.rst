@@ -89,16 +89,17 @@ qualified edges through the gap); hold at -0.219 ns on
 diodes.
 
 The global route after the antenna repair, an incremental route over the
-whole block, ran single-threaded for over 80 minutes and took the trunk
-rule off two more clock nets::
+whole block, ran single-threaded for over 75 minutes and took the trunk
+rule off three more clock nets::
 
     [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_1_1_2_clk_core
     [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_3_2_0_clk_ro_core13584_regs
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clk_core_spine13582
 
 It had not ended, and the step had written no database, when these
 records were committed; the detailed route, the ECO and sign-off of this
 floorplan were not run. The clock trunk report fails any trunk net
-without the rule, so the three nets would fail it unless the ECO gives the
+without the rule, so the four nets would fail it unless the ECO gives the
 rule back before its route and the route keeps it.
 
 What is open

@@ -552,7 +552,7 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
    * - r53_trial_plain_gap_ring_node
      - 8ddb6ec (branch g3-d)
      - dwarka_tqa
-     - plain 37.8 um gap, vertical channel 327.84 um, ring node fenced at the spine's east end, partitions as in release 1.4: channel check passes at placement; global route ends with 17 overflows after the router took the trunk rule off one clk_ro net (GRT-0273); the incremental route after the antenna repair took it off two more clock nets and had not ended after 80 minutes (no database of the step, no detailed route)
+     - plain 37.8 um gap, vertical channel 327.84 um, ring node fenced at the spine's east end, partitions as in release 1.4: channel check passes at placement; global route ends with 17 overflows after the router took the trunk rule off one clk_ro net (GRT-0273); the incremental route after the antenna repair took it off three more clock nets and had not ended after 75 minutes (no database of the step, no detailed route)
      -
      -
      - -0.219 (global route, before the ECO)

@@ -34,7 +34,7 @@ check-channels-dwarka_tqa`) passes at placement for the first time: every
 channel between partitions is a logic channel or plain and under 40 um. Its
 global route ended with 17 overflows after the router took the trunk rule
 off one `clk_ro` net (GRT-0273), and the incremental route after its antenna
-repair took it off two more clock nets and had not ended after 80 minutes
+repair took it off three more clock nets and had not ended after 75 minutes
 when these files were committed. The trial's detailed route, ECO and
 sign-off were not run, so nothing of this floorplan is signed off yet, and
 G3 stays in signoff/pending. runs/r53_trial_plain_gap_ring_node.rst records
@@ -518,13 +518,13 @@ hand-off.
   global route in runs r19, r21 and r28, and two more in runs r51 and r52.
   The floorplan now in the flow (run r53, above) passes the channel check
   at placement and routes globally with 17 overflows, most of them where
-  `u_ch2`'s 214 wires leave the gap (review finding D1); three clock nets
+  `u_ch2`'s 214 wires leave the gap (review finding D1); four clock nets
   lost their trunk rule in the router. It needs its detailed route, ECO,
   sign-off and own checks, and then a release. Its
   log SRAMs' north edge lies under a TopMetal2 strap's edge, so the grid
   step leaves 58 vias to their supply pins out there (PDN-0110); a plain
   channel of 5.04 um under `u_ch1` in place of 17.64 um would put them as in
-  release 1.4. The trunk report would fail the three clock nets unless
+  release 1.4. The trunk report would fail the four clock nets unless
   the ECO's route gives them the rule back.
 * Hand-off of release 1.4: the Liberty views' port margins differ from
   sign-off's in 42 of 72 port groups, since the views carry no derate (as
