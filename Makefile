@@ -493,7 +493,7 @@ test-check-current-density:
 	grep -q "^FAIL Metal1: worst [0-9.]*% of 1.0 mA/um, 2.0000 mA" $(CHECKS)/current_density/check.log
 	@echo "test-check-current-density: the overloaded Metal1 segment was caught"
 
-# The top's trigger log SRAMs 27.6 um further south, which widens the plain
+# The top's trigger log SRAMs 15 um further south, which widens the plain
 # channel under u_ch1 to 45.24 um. Then the channel without the logic cells
 # of a 100 um stretch above its east SRAM, whose rows keep only tie cells.
 test-check-channels:

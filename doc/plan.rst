@@ -408,13 +408,11 @@ The channel is derived from that area:
   1,460.64 x 551.88 um.
 
 The top's bounding box is then two partition columns, the vertical channel and
-the margins wide (2 x 1,460.64 + 327.84 + 2 x 9.60 = 3,268.32 um), and three
-partition rows, the spine, the gap and the margins high (3 x 551.88 + 139.86
-+ 37.80 + 2 x 7.56 = 1,848.42 um). The vertical channel takes the width
-that the area goal leaves: 327.84 um, so that the block is 3,268.32 um wide
-and 6,041,220 um2, under the goal of 6,042,000 um2. In the east column the
-top core takes the gap's height less the 17.64 um plain channel under
-``u_ch1``.
+the margins wide (2 x 1,460.64 + 199.68 + 2 x 9.60 = 3,140.16 um), and three
+partition rows, the spine, the logic channel under ``u_ch3`` and the margins
+high (3 x 551.88 + 139.86 + 113.40 + 2 x 7.56 = 1,924.02 um). In the east
+column the top core takes the extra 83.16 um, so that its SRAMs stay one plain
+channel below ``u_ch1``.
 
 The top's own logic is planned at 19,554 cells, not the 10,000 of the first
 estimate. It is the count at floorplan, as the size script reports it.
@@ -472,12 +470,12 @@ synthesized netlist forward to the registers that it feeds.
 Floorplan
 ---------
 
-The top outline is an L in a bounding box of 3,268.32 x 1,848.42 um. The
+The top outline is an L in a bounding box of 3,140.16 x 1,924.02 um. The
 notch (1,470.24 x 559.44 um) at the northwest corner is left to the ADC capture
 block: it holds no cell, wire or strap, which the absence of rows, an
 obstruction on every routing layer and the grid script keep. A placement
 blockage there is left out on purpose, because the global placer counted it as
-fixed area inside the fences and did not converge. Five cells of the
+fixed area inside the fence of the logic gap and did not converge. Five cells of the
 size of a partition tile the rest:
 
 =======  =====================================  =====================================
@@ -487,48 +485,47 @@ North    notch                                  ``u_ch0``, mirrored about X, pin
 Middle   ``u_ch3``, mirrored about Y, pins      ``u_ch1``, R0, pins north
          north at the east end
 South    ``u_ch2``, mirrored about Y, pins      top core: trigger log SRAMs along the
-         north at the east end                  north edge, sequencer, arbiter
+         north at the east end                  north edge, sequencer, arbiter, ring node
 =======  =====================================  =====================================
-
-Every channel between two partitions is a logic channel over its whole
-length, or plain and under 40 um:
 
 * ``smp0`` and ``smp1`` enter on the notch's east edge near the inner corner,
   ``smp2`` and ``smp3`` on its south edge. ``clk_core`` and ``rst_core_n``
-  enter at the corner. The notch pin order is that of release 1.0.
+  enter at the corner.
 * The spine (139.86 um) runs between the north and middle rows and carries
-  stages T1 and T2 and the buses of channels 0, 1 and 3. The ring and test
-  pins enter on the east edge at the spine, and a fence over the spine's
-  east 400 um holds the ring's first node with the top's registers
-  (``u_regs``) and the ring output register beside them, so that the spine
-  holds logic over its whole length. The configuration they send (58 bits
-  to the deskews, T5 and the sequencer) runs west along the spine.
-* The vertical channel (327.84 um) runs between the columns below the notch
-  and carries channel 2's sample bus and every partition's outputs to the
-  top core. A fence over its 300 um beside the gap's mouth holds channel 2's
-  deskew (T3 and T4) and event skid, so that ``u_ch2``'s buses are
-  registered as soon as they leave the gap. The first trial global route
-  sized the channel at 200 um (r02: at 140 um it overflowed by 11,918); it
-  takes the height that the gap gives up within the same area.
-* The gap between ``u_ch3`` and ``u_ch2`` is a plain channel of 37.8 um with
-  no rows. ``u_ch2`` is mirrored, so all its 214 pins face this gap at its
-  east end, and their wires run east in it to the vertical channel.
+  stages T1 and T2 and the buses of channels 0, 1 and 3. Its east end holds
+  rows but no logic, so it is a plain channel there, over the
+  specification's 40 um limit (runs r19 and r20). On release 1.0 (run r23)
+  these rows run over 598 um between x 2,512.8 and 3,130.6 um.
+* The vertical channel (199.68 um) runs between the columns below the notch and
+  carries channel 2's sample bus and every partition's outputs to the top core.
+  The first trial global route sized it (r02): at 140 um it overflowed by
+  11,918.
+* The gap between ``u_ch3`` and ``u_ch2`` (113.4 um) is a logic channel at its
+  east end. ``u_ch2`` is mirrored, so all its 214 pins face this gap. Its east
+  650 um hold rows fenced to channel 2's own top stages (the deskew stage and
+  the top-side event skid buffer, with their repeaters), so channel 2's buses
+  are registered there before they turn into the vertical channel. The west
+  part has no rows, because open rows drew unrelated top logic along the whole
+  gap. The trial global route sized it (4,423 overflows at 30.24 um in run
+  r05_top_bus_channel, 183 at 75.6 um without rows, 3 with the fence in run
+  r08_top_logic_gap). With the routed channel's LEF, 75.6 um overflowed at the
+  gap's mouth, and the 1,100 um fence that it needed left channel 2's event
+  skid short of setup on ``clk_ro`` (run r15). At 113.4 um the fence holds the
+  same logic in 650 um and global routing ends clean (run r16, and again in
+  release 1.0, run r23). The west 810.7 um of the gap is therefore a plain
+  channel 113.4 um wide, which misses the 40 um limit (review finding G3).
+  ``make check-channels-dwarka_tqa`` fails on it and on the spine's east end
+  (runs r19 and r20, and release 1.0 in run r23). Three other floorplans
+  were taken to global route in run r19, and none converged as this one
+  does. A later floorplan with a plain 37.8 um gap, a 327.84 um vertical
+  channel and the ring node in the spine's east end passed the channel
+  check at placement but ended global routing with 17 overflows and was
+  not routed further (runs r51 to r53, flow files of commit d1cb8ef).
 * The plain channel between ``u_ch1`` and the top core's SRAMs, with no top
-  logic and no buses, is 17.64 um. It puts the SRAMs where the TopMetal2
-  straps cross them as in release 1.4: with a strap on an SRAM's edge the
-  grid step left vias out (run r21).
+  logic and no buses, is 30.24 um.
 * Trigger and readout pins, with ``clk_ro`` and ``rst_ro_n``, are on the
   south edge. Ring and test pins, with ``clk_ring`` and ``rst_ring_n``, are
-  on the east edge at the spine.
-
-Releases 1.0 to 1.4 used a bounding box of 3,140.16 x 1,924.02 um, with the
-vertical channel at 199.68 um and a gap of 113.4 um whose east 650 um held
-channel 2's stages and whose west 810.7 um held no rows, and with the ring
-pins beside the top core. That gap's west part and the spine's east 380 um,
-which held rows without logic, were plain channels over the 40 um limit
-(review finding G3). Two floorplans that turned ``u_ch0`` by 180 degrees, so
-that its stages fill the spine's east end, did not converge at global route
-(runs r51 and r52).
+  on the east edge.
 
 In a channel, the signal pins are packed at the west end of the north edge in
 the order samples, ``qual_*``, event stream, ring and scan (1.44 um pitch, 9.6
@@ -615,13 +612,10 @@ tree holds slew at the SRAM clock pins to 0.15 ns. At the top, the
 ``clk_core`` root sits at the notch's inner corner and feeds T1 first, and the
 top tree is balanced against the channels' insertion delay as their timing
 views give it. Each top clock's register and clock gate sinks are split into
-regions (the spine with the strip under the notch, the vertical channel
-beside the middle row and the top core, which takes channel 2's fence
-beside the gap's mouth), each with a buffer of its own at its sinks'
-centre, so that no branch of the tree crosses a partition. The partitions'
-and SRAMs' clock pins join the region that they face. The plain gap holds
-only ``u_ch2``'s three clock pins, fewer than a leaf buffer's eight, so
-they stay on each clock's own net. Clock
+four regions (the spine, the gap under ``u_ch3``, the vertical channel beside
+the middle row and the top core), each with a buffer of its own at its
+sinks' centre, so that no branch of the tree crosses a partition. The
+partitions' and SRAMs' clock pins join the region that they face. Clock
 gates are ``sg13g2_slgcp_1`` behind ``tqa_clock_gate``, one for each
 pipeline group enabled by a valid bit (38 in a channel, 23 at the top).
 

@@ -33,5 +33,5 @@ export PDN_TCL = $(TQA_ROOT)/flow/dwarka_tqa/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.50
-export PRE_GLOBAL_PLACE_TCL = $(TQA_ROOT)/flow/dwarka_tqa/pre_global_place.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TQA_ROOT)/flow/dwarka_tqa/place_scan_held.tcl
 export PRE_DETAIL_PLACE_TCL = $(TQA_ROOT)/flow/dwarka_tqa/fence.tcl

@@ -47,11 +47,10 @@ incr placed [place_pin_row {trig_valid trig_chan[*] trig_pos[*] clk_ro rst_ro_n 
   Metal4 [expr {$x_east + 300.0}] [expr {[lindex $die 1] + 0.5}] 1.44 0 {0.2 1.0} 1]
 
 # EAST EDGE
-# The register ring and the test controls enter at the spine, where the
-# ring's first node sits.
-set spine_south [expr {$y_middle + [ord::dbu_to_microns [[[ord::get_db] findMaster tqa_channel] getHeight]]}]
+# The register ring and the test controls enter beside the top core, where
+# the ring's first node sits.
 incr placed [place_pin_row {clk_ring rst_ring_n ring_in_sync ring_in[*] ring_out_sync ring_out[*] test_mode scan_en scan_in[*] scan_out[*]} \
-  Metal3 [expr {[lindex $die 2] - 0.5}] [expr {$spine_south + 40.0}] 0 1.26 {1.0 0.2} 1]
+  Metal3 [expr {[lindex $die 2] - 0.5}] [expr {$y_south + 200.0}] 0 1.26 {1.0 0.2} 1]
 
 # Stop when a port is left without a place, for example after an RTL change.
 set ports [llength [get_ports *]]

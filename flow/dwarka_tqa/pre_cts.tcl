@@ -1,21 +1,18 @@
-# FENCES AFTER PLACEMENT
-# The fences have placed channel 2's top stages beside the gap's mouth and
-# the ring node at the spine's east end. The tree builder puts their clock
-# buffers there too, which the legaliser refuses to cells outside a group,
-# so the fences are lifted here and their cells stay where placement put
-# them.
+# FENCE AFTER PLACEMENT
+# The fence has placed channel 2's top stages in the gap under u_ch3. The
+# tree builder puts their clock buffers there too, which the legaliser
+# refuses to cells outside the group, so the fence is lifted here and its
+# cells stay where placement put them.
 set block [ord::get_db_block]
-foreach name {column_stages ring_node} {
-  set group [$block findGroup $name]
-  if {$group eq "NULL"} {
-    error "pre_cts.tcl: no group $name"
-  }
-  foreach inst [$group getInsts] {
-    $group removeInst $inst
-  }
-  odb::dbGroup_destroy $group
-  odb::dbRegion_destroy [$block findRegion $name]
+set group [$block findGroup channel2_gap]
+if {$group eq "NULL"} {
+  error "pre_cts.tcl: no group channel2_gap"
 }
+foreach inst [$group getInsts] {
+  $group removeInst $inst
+}
+odb::dbGroup_destroy $group
+odb::dbRegion_destroy [$block findRegion channel2_gap]
 
 # CLOCK REGIONS
 # The tree builder clusters a clock's sinks by straight distance over the

@@ -39,28 +39,28 @@ set channel_height [expr {double([$partition getHeight]) / $dbu}]
 # Five cells tile the L: the notch and u_ch0 in the north row, u_ch3 and u_ch1
 # in the middle row, u_ch2 and the top core in the south row. The vertical
 # channel between the columns and the spine between the north and middle rows
-# carry the top's logic and buses. The gap between u_ch2 and u_ch3 is a plain
-# channel under 40 um: all of u_ch2's pins face it at its east end, and its
-# wires run east in it to channel 2's deskew and event skid, which rows.tcl
-# fences in the vertical channel beside the gap's mouth. The height that the
-# gap gives up widens the vertical channel within the same area. The gap
-# between u_ch1 and the log SRAMs is a plain channel, which puts the SRAMs
-# where the TopMetal2 straps cross them as in release 1.4 (with a strap on
-# an SRAM's edge the grid step left out its vias, run r21).
+# carry the top's logic and buses. The gap between u_ch2 and u_ch3 is a logic
+# channel for channel 2, since all of u_ch2's pins face it. Its 214 wires run
+# east in it to channel 2's deskew and event skid, which rows.tcl fences in
+# the gap. The gap between u_ch1 and the log SRAMs is a plain channel of
+# eight rows, which the 15 um row halos leave empty. The top core takes the
+# gap's extra height. Margins stay on the site and row grid.
 #
-# The vertical channel was 200 um wide in releases 1.0 to 1.4, because at
-# 140 um the first global route on the placed top sent the deskew and event
-# buses between the spine and the top core across u_ch1 (11,918 overflows;
-# 1,556 at 200 um). At 200 um, with the plain gap of 37.8 um, the router did
-# not converge beside the west log SRAM, where u_ch2's wires turn south
-# (run r19). Releases 1.0 to 1.4 kept a gap of 113.4 um whose west 810.7 um
-# held no rows and no wires.
+# The vertical channel is 200 um wide, not 140, because at 140 um the first
+# global route on the placed top sent the deskew and event buses between the
+# spine and the top core across u_ch1 (11,918 overflows; 1,556 at 200 um).
+# At 30 um the gap overflowed across the east ends of u_ch2 and u_ch3
+# (4,423 overflows). At 75.6 um, with the routed channel's obstructions, the
+# gap's mouth on the vertical channel overflowed (run r15), and the fence
+# had to stretch 1,100 um west, so channel 2's event skid missed setup
+# inside itself on clk_ro. At 113.4 um (30 rows) the fence is 650 um long
+# at the same density, and global routing ends without overflow (run r16).
 set margin_x 9.60
 set margin_y 7.56
-set vertical_channel 327.84
+set vertical_channel 199.68
 set spine 139.86
-set bus_channel 37.80
-set plain 17.64
+set bus_channel 113.40
+set plain 30.24
 
 set x_west $margin_x
 set x_east [expr {$margin_x + $channel_width + $vertical_channel}]

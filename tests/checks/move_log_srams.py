@@ -2,9 +2,9 @@ import sys
 
 from openroad import Design, Tech
 
-# A copy of the top's placed database with the trigger log SRAMs 27.6 um further
-# south widens the plain channel under u_ch1 from 17.64 um to 45.24 um.
-SHIFT_UM = 27.6
+# A copy of the top's placed database with the trigger log SRAMs 15 um further
+# south widens the plain channel under u_ch1 from 30.24 um to 45.24 um.
+SHIFT_UM = 15.0
 
 source, target = sys.argv[1:]
 tech = Tech()

@@ -17,32 +17,23 @@ scripts/layout_picture.py from its database; doc/layout_tqa_channel.png is
 the channel of releases 1.1 to 1.4, run r32_release_1_1, whose database
 release 1.4 rebuilt equal in content).
 
-## Floorplan after release 1.4
+## Floorplan trials after release 1.4
 
-The top's floorplan in the flow is no longer release 1.4's; release 1.4
-(commit cd00ce3) stays the signed-off build, and the figures in the table
-below are its own. The gap under `u_ch3` is now a plain channel of 37.8 um
-without rows, and the vertical channel takes its height at 327.84 um within
-the same area (3,268.32 x 1,848.42 um, 6,041,220 um2 against the die_area
-goal of 6,042,000 um2). Channel 2's deskew and event skid are fenced beside
-the gap's mouth. The ring and test pins enter on the east edge at the spine,
-and the ring's first node with the top's registers fills the spine's east
-end, so that the spine holds logic over its whole length. The partitions
-keep release 1.4's orientations and views, and the notch pins their order.
-In trial r53 (commit 8ddb6ec) the channel check (`make
-check-channels-dwarka_tqa`) passes at placement for the first time: every
-channel between partitions is a logic channel or plain and under 40 um. Its
-global route ended with 17 overflows after the router took the trunk rule
-off one `clk_ro` net (GRT-0273), and the incremental route after its antenna
-repair took it off three more clock nets and had not ended after 75 minutes
-when these files were committed. The trial's detailed route, ECO and
-sign-off were not run, so nothing of this floorplan is signed off yet, and
-G3 stays in signoff/pending. runs/r53_trial_plain_gap_ring_node.rst records
-how far it got. Two trials before it turned `u_ch0` by 180 degrees and did
-not converge at global route (runs r51 and r52). The plan's "Floorplan"
-gives the design, and doc/design_review.rst the findings of one reading of
-each changed floorplan (F1 to F4, D1 to D3). doc/integration.rst still
-describes release 1.4's hand-off.
+Three trials after release 1.4 looked for a top floorplan whose channels
+between partitions all meet the plain-channel limit (review finding G3).
+The last of them (run r53, flow files of commit d1cb8ef) made the gap under
+`u_ch3` a plain 37.8 um channel, widened the vertical channel to 327.84 um
+within the same area and put the ring node in the spine's east end. It
+passed the channel check at placement, but its global route ended with 17
+overflows at the gap's mouth, the router took the trunk rule off five clock
+nets, and it was not routed further. Two trials before it turned `u_ch0` by
+180 degrees and did not converge at global route (runs r51 and r52). The
+top's flow files are back to those of release 1.4 (`flow/dwarka_tqa` equals
+commit cd00ce3's), so G3 stays in signoff/pending with the figures of
+release 1.4. runs/r51_trial_turned_partitions.rst to
+runs/r53_trial_plain_gap_ring_node.rst record the trials, and
+doc/design_review.rst holds the findings of one reading of each changed
+floorplan (F1 to F4, D1 to D3).
 
 ## Release 1.4
 
@@ -516,16 +507,11 @@ hand-off.
   spine's east end holds rows without logic over 379.7 um in r32, r37,
   r44, r47 and r50 (598 um in release 1.0). Four floorplans were tried at
   global route in runs r19, r21 and r28, and two more in runs r51 and r52.
-  The floorplan now in the flow (run r53, above) passes the channel check
-  at placement and routes globally with 17 overflows, most of them where
-  `u_ch2`'s 214 wires leave the gap (review finding D1); four clock nets
-  lost their trunk rule in the router. It needs its detailed route, ECO,
-  sign-off and own checks, and then a release. Its
-  log SRAMs' north edge lies under a TopMetal2 strap's edge, so the grid
-  step leaves 58 vias to their supply pins out there (PDN-0110); a plain
-  channel of 5.04 um under `u_ch1` in place of 17.64 um would put them as in
-  release 1.4. The trunk report would fail the four clock nets unless
-  the ECO's route gives them the rule back.
+  Another (run r53, above) passed the channel check at placement but
+  ended its global route with 17 overflows, most of them where `u_ch2`'s
+  214 wires leave the gap (review finding D1), and the router took the
+  trunk rule off five clock nets. It was not routed further, and the flow
+  keeps release 1.4's floorplan.
 * Hand-off of release 1.4: the Liberty views' port margins differ from
   sign-off's in 42 of 72 port groups, since the views carry no derate (as
   in releases 1.0 to 1.3).
