@@ -238,8 +238,8 @@ Bits     Field   Meaning
 8:6      kind    edge kind
 5        ovf     the word had more crossings than ``SLOTS``
 4:0      lost    qualified edges and overflow reports not written since the last
-                 written word, including the other slots of this word (saturates
-                 at 31)
+                 written word or the last core reset, including the other slots
+                 of this word (saturates at 31)
 =======  ======  ===============================================================
 
 Only one event word per clock enters a ring. When several slots qualify in one
@@ -263,7 +263,8 @@ Bits     Field    Meaning
 23:16    a_pos    deskewed position of the A edge (equals ``pos`` when ``seq`` is 0)
 15:4     a_age    words from the A edge's word to the trigger's word, counted
                   by a saturating counter (4095 at most); 0 when ``seq`` is 0
-3:0      lost     triggers not logged since the last logged one (saturates at 15)
+3:0      lost     triggers not logged since the last logged one or the last core
+                  reset (saturates at 15)
 =======  =======  ===========================================================
 
 The A edge is the one that armed the sequence. Further A edges while the
@@ -276,7 +277,9 @@ Readout order
 Each ring delivers its words in the order in which they were written. The
 arbiter serves one word per transfer, round robin over the five sources: after
 a word of source k, the sources are tried in the order k + 1, k + 2, and so on
-(modulo 5), and the first with a word ready is presented. After ``rst_ro_n`` the
+(modulo 5), and the first with a word ready is passed to the readout port. The
+port holds two words, so the next word is chosen when it enters the port, which
+can be while the word before it is still presented. After ``rst_ro_n`` the
 search starts at source 0. Once ``ro_valid`` is 1, ``ro_data`` and ``ro_src``
 hold until the transfer. ``ro_ready`` may be 1 at any time, also when
 ``ro_valid`` is 0.
@@ -306,8 +309,11 @@ A node serves a frame whose header names it: a read puts the register into
 byte 2 and sets status bit 0; a write updates the register and sets status
 bit 0, unless the register is held (below), in which case nothing changes and
 bit 0 stays as it came. The host sends status 0. Any other frame passes
-unchanged. An address that is not in the map reads 0 and takes no write, and
-still sets status bit 0.
+unchanged. A write takes effect with the frame's status byte, so a frame that
+``rst_ring_n`` cuts before that byte changes nothing. An address that is not in
+the map reads 0 and takes no write, and still sets status bit 0. A write to a
+read-only register changes nothing and sets status bit 0. In every node, bits
+that a register does not have read 0, and a write ignores them.
 
 Configuration and commit
 ------------------------
@@ -315,13 +321,19 @@ Configuration and commit
 Registers are written in ``clk_ring``. The logic in ``clk_core`` works with a
 copy, taken by a commit: writing 1 to ``CTRL.commit`` starts a four-phase
 request and acknowledge between ``clk_ring`` and ``clk_core``. While it runs
-(``CTRL.busy`` is 1), every configuration register and ``CTRL`` is held: writes
-to them are not taken and leave status bit 0 clear. At the core's copy the
+(``CTRL.busy`` is 1), ``CTRL``, every configuration register and the status
+registers are held. Writes to them are not taken and leave status bit 0 clear.
+``ID`` and addresses outside the map are not held. At the core's copy the
 status registers are snapshotted, so a read of a status register returns its
 value at the last commit. A read of a status register during a commit is not
 served and leaves status bit 0 clear. A commit takes at most 12 ``clk_ring``
-cycles while the core is out of reset. During a core reset the core does not
-answer, and a commit waits until the core leaves reset. The snapshot is taken
+cycles while the core is out of reset. ``CTRL.busy`` rises at the third rising
+edge of ``clk_ring`` after ``rst_core_n`` falls, or at the fourth if its
+synchronizer resolves late, and stays 1 until the copy that follows the reset
+has finished, so writes from then on are held. If a commit had already been
+copied when the reset came, ``busy`` is 0 for one ``clk_ring`` cycle after the
+reset before that copy starts. A commit taken before ``busy`` rose waits until
+the core leaves reset, and that copy serves it. The snapshot is taken
 first, then the sticky bits are cleared if ``CTRL`` bit 1 was written together
 with bit 0; bit 1 written alone does nothing.
 
@@ -421,7 +433,9 @@ Where requests meet
    * - Register write against its use
      - The core uses its copy. A write changes behaviour only after the next commit.
    * - Write or commit during a commit
-     - Not taken. Status bit 0 stays clear; the host repeats the frame.
+     - A write to a held register is not taken, and status bit 0 stays clear,
+       so the host repeats the frame. Writes to ``ID`` and to addresses outside
+       the map are served as usual.
    * - Commit against a core reset
      - The core asks for a copy after every core reset, and copies on the next
        rising request. A commit in flight completes.

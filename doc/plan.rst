@@ -59,7 +59,7 @@ Channel pipeline
 One word enters per clock when ``smp_valid`` is 1. Every stage is one register
 stage on ``clk_core``. A word with ``smp_valid`` 0 carries nothing: the
 detector state and the previous sample hold, and no stage below produces a
-crossing for it.
+crossing for it. A timeout can still fire in it.
 
 =====  =====================  ===========================================================
 Stage  Unit                   Work
@@ -183,7 +183,9 @@ unless a width-level crossing of that word lies before p0 (P < p0), and only if
 the width level is on the side that the enables select. It fires once for each
 restart; the word's own crossings then restart it as usual. In timeout mode no
 crossing qualifies, so slot 0 is free. The timeout also fires in an overflow
-word; there every width-level crossing of the word counts at P = 32 i.
+word; there every width-level crossing of the word counts at P = 32 i. It
+fires in a word with ``smp_valid`` 0 as well. A timeout due in a priming word
+does not fire, and that word restarts it.
 
 Configuration is captured for each word at C2. The levels, hysteresis, mode and
 limits travel with the word to C13, so a commit never mixes two settings in one
@@ -247,8 +249,9 @@ trigger log reports the A edge that armed the sequence.
 The top's settings (``SEQ``, ``A_EN``, ``B_EN``, ``HOLDOFF``, ``DESKEWn``) are
 captured for each word at T3 and travel with it to T7, as the channel's do.
 ``HOLDOFF`` is at least 3 words, so T5 knows the end before the first word that
-it can cut. Clearing ``SEQ`` bit 1 returns the
-sequencer to armed and stops triggers.
+it can cut. Clearing ``SEQ`` bit 1 returns the sequencer to armed and stops
+triggers. Clearing bit 0 while the sequencer waits for B also returns it to
+armed, and the A edge that it held is dropped.
 
 Resets
 ------
@@ -271,16 +274,28 @@ Reset           Minimum length    What it does alone
 ``rst_core_n``  16 ``clk_core``   Clears the channel pipelines, qualifier and timeout state, the
                 cycles            deskew, sequencer and holdoff, the word counters and the core's
                                   working copy of the configuration (the copy then reads as the
-                                  reset values), and empties all five rings. The core asks for a
-                                  fresh copy at release, so the programmed values return within one
-                                  commit time. Words already read out of a ring's memory into the
-                                  readout path are still delivered.
+                                  reset values), and empties all five rings. It also clears the
+                                  lost counts not yet written, so the first event word and log word
+                                  written after it count only what was lost after the reset. The
+                                  core asks for a fresh copy at release, so the programmed values
+                                  return within one commit time. A ring's own read buffer is
+                                  emptied when the reset reaches its read side, at the third rising
+                                  edge of ``clk_ro`` after ``rst_core_n`` falls. Words that have
+                                  left a ring by then are still delivered, oldest first. With
+                                  ``ro_ready`` at 0 these are at most four words of each channel,
+                                  in its skid buffers, and two words of any source in the readout
+                                  port. While words are taken, the words that each ring hands on
+                                  before its read buffer is emptied come out as well.
 ``rst_ro_n``    16 ``clk_ro``     Clears the readout port, arbiter, skid buffers and every ring's
                 cycles            read side, and empties all five rings. Qualification and triggers
                                   go on; words that find a ring in reset are dropped and counted.
+                                  Words that a reset empties from a ring, its skid buffers or the
+                                  readout port are not counted.
 ``rst_ring_n``  16 ``clk_ring``   Returns the ring registers to their reset values and clears the
                 cycles            ring nodes. The core's working copy is unchanged until the next
-                                  commit. A commit in flight completes before the registers clear.
+                                  commit. A commit in flight completes, with its snapshot, before
+                                  the registers clear. Otherwise the status snapshots keep their
+                                  values.
 ==============  ================  =================================================================
 
 Each ring takes the reset of its own side's domain asynchronously, and the
