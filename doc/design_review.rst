@@ -214,15 +214,17 @@ they were written. Every fix below is in those documents.
      - ``TIMEOUT`` = 4096 gives a value of 2^20, one bit too wide for the field.
      - serious
      - The value saturates at 2^20 - 1 like every duration.
-     - ``limits``, ``overflow``
-     - nothing
+     - no bench run sets ``TIMEOUT`` to 4096 or more, so the saturating
+       branch is not reached
+     - a bench case
    * - P2
      - ``TIMEOUT`` = 1 with a width-level crossing in the firing word after or
        before the firing position: three readings gave three results.
      - serious
-     - The timeout fires at (w0 + T, p0) unless a width-level crossing of that
-       word lies before p0.
-     - ``limits``, ``overflow``
+     - The timeout fires at p0 in the first word at least T words after w0
+       (w0 + T while T stands), unless a width-level crossing of that word
+       lies before p0.
+     - ``limits``, ``overflow``; ``live`` lowers T below the words counted
      - nothing
    * - P3
      - A noisy overflow word on the other level hid a timeout for good.

@@ -177,11 +177,14 @@ the old level's start time.
 Each start time keeps an age in words that saturates at 4,096, so a duration
 saturates correctly also after the 24-bit word number wraps.
 
-``tqa_timeout`` counts words since the timeout's restart at (w0, p0). In word
-w0 + ``TIMEOUT`` it qualifies one timeout event at position p0, in slot 0,
-unless a width-level crossing of that word lies before p0 (P < p0), and only if
-the width level is on the side that the enables select. It fires once for each
-restart; the word's own crossings then restart it as usual. In timeout mode no
+``tqa_timeout`` counts words since the timeout's restart at (w0, p0). In the
+first word in which at least ``TIMEOUT`` words have passed since the restart,
+it qualifies one timeout event at position p0, in slot 0, unless a
+width-level crossing of that word lies before p0 (P < p0), and only if the
+width level is on the side that the enables select. A commit that lowers
+``TIMEOUT`` below the words already counted therefore gives the event in the
+first word under the new setting. It fires once for each restart; the word's
+own crossings then restart it as usual. In timeout mode no
 crossing qualifies, so slot 0 is free. The timeout also fires in an overflow
 word; there every width-level crossing of the word counts at P = 32 i. It
 fires in a word with ``smp_valid`` 0 as well. A timeout due in a priming word

@@ -1070,7 +1070,8 @@ def replace_top(config, **changes):
 
 # RUN: LIVE
 def live():
-    """Level and limit changes during traffic, a level change that would otherwise fire a false crossing."""
+    """Level and limit changes during traffic, a level change that would otherwise fire a false crossing, and
+    timeouts lowered below the words already counted."""
     plan = Plan("live", seed=21)
     plan.start()
     width = ChannelConfig(mode=m.MODE_WIDTH, pos_en=1, neg_en=1, limit_min=700, limit_max=1200, timeout=1)
@@ -1095,7 +1096,6 @@ def live():
     plan.write(1, "LEVEL_LO", 0x58)
     plan.write(1, "LIMIT_MIN", 1000)
     pulses(260, durations)
-    plan.alternative_source = 0
     plan.commit_live(1)
     pulses(220, durations, config=replace_config(width, level_lo=0x58, limit_min=1000))
     # a live level change on a held input: channel 1 sits at 0x80, below the old level and above the new one
@@ -1115,9 +1115,40 @@ def live():
     plan.write(3, "LIMIT_MAX", 600)
     plan.commit([3], quiet="hold")
     pulses(60, [500, 590, 600, 610, 700], channel=2, config=TRAFFIC_EDGE)
+    finish(plan, tail=100)
+    lowered_timeouts(plan)
     finish(plan)
     plan.watchdog_us = 300
     return plan
+
+
+def lowered_timeouts(plan):
+    """After all three resets, each channel's timeout restarts at P = 11 of a single rise and counts about 800
+    words. A live commit then lowers TIMEOUT below that count, and the one event comes in the first word
+    under the new setting. Every input is valid in every word."""
+    plan.reset(DOMAIN_CORE | DOMAIN_RO | DOMAIN_RING, recopy_quiet="hold")
+    low, high = 0x20, 0xE0
+    values = [low] * m.CHANNELS
+    plan.hold(4, values)                     # the commit below holds these samples
+    timeout = ChannelConfig(mode=m.MODE_TIMEOUT, pos_en=1, neg_en=1, timeout=2000)
+    configure(plan, [timeout] * m.CHANNELS, TopConfig(armed=1, a_en=0b0001, holdoff=3), quiet="hold")
+    plan.hold(10, values)
+
+    # Channels rise one after another, so that the regions of their live commits stay apart
+    spacing = 250
+    counted = 800
+    lowered = [100, 1, 0, 400]
+    first = plan.word_of(plan.segment.next_n)
+    steps = [(first + spacing * channel, channel, None) for channel in range(m.CHANNELS)]
+    steps += [(first + spacing * channel + counted, channel, lowered[channel]) for channel in range(m.CHANNELS)]
+    for word, channel, setting in sorted(steps):
+        plan.hold(word - plan.word_of(plan.segment.next_n), values)
+        if setting is None:
+            values[channel] = high
+        else:
+            plan.write(channel + 1, "TIMEOUT", setting)
+            plan.commit_live(channel + 1)
+    plan.hold(3000, values)
 
 
 RUNS = [workload, limits, slope, overflow, sequence, backpressure, ring, resets, reset_config, sweep, live]

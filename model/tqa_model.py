@@ -328,10 +328,12 @@ class Channel:
         return config.pos_en if crossing.direction == RISE else config.neg_en
 
     def timeout_due(self, word, config):
-        return self.restart is not None and self.armed and word - self.restart[0] == max(config.timeout, 1)
+        # At least TIMEOUT words, since a commit may lower TIMEOUT below the words already counted
+        return self.restart is not None and self.armed and word - self.restart[0] >= max(config.timeout, 1)
 
     def check_timeout(self, word, first_width_pos, side, config, edges, valid, strict):
-        """The timeout fires only in word w0 + TIMEOUT, unless a width-level crossing of that word comes first."""
+        """The timeout fires in the first word at least TIMEOUT words after its restart, under that word's
+        TIMEOUT, unless a width-level crossing of that word comes first."""
         if not self.timeout_due(word, config):
             return
         position = self.restart[1]

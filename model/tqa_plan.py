@@ -1,5 +1,6 @@
 import math
 import random
+from dataclasses import dataclass
 
 import tqa_model as m
 
@@ -26,6 +27,10 @@ PIPE_DRAIN = 30
 RECOPY_WORDS = 110
 DEADLINE_SLACK = 24
 
+# BENCH LIMITS
+LIVE_COMMITS_MAX = 8
+OUTCOMES_MAX = 256
+
 # Idle words carry samples that would cross every level, had they been taken.
 GARBAGE = [0x00, 0xFF] * 4
 
@@ -38,7 +43,7 @@ class SegmentPlan:
     def __init__(self):
         self.valid = [[0] for _ in range(m.CHANNELS)]
         self.data = [[[0] * m.SAMPLES] for _ in range(m.CHANNELS)]
-        self.configs = []      # (earliest word, latest word, channel configs, top config, live)
+        self.configs = []      # (earliest word, latest word, channel configs, top config, live commit or None)
         self.snapshots = []    # (earliest word, latest word, nodes whose sticky bits clear)
         self.strict = True
         self.end = None        # first edge in reset, when the segment ends by a core reset
@@ -59,8 +64,8 @@ class Plan:
         self.last = [0x20] * m.CHANNELS
         self.snapshot_refs = []       # (op index, node, register, byte, segment, snapshot, cleared)
         self.last_snapshot = [None] * 5
-        self.alternatives = None
-        self.alternative_source = None
+        self.live_sources = []        # readout source of each live commit
+        self.alternatives = []
         self.lossy = False
         self.ro_policy(*ro_mode)
         self.watchdog_us = 0
@@ -223,18 +228,24 @@ class Plan:
             self.frame(node, 0x00, expect=0)
         return start
 
-    def commit_live(self, node):
-        """Commit during traffic: the copy may land in any word of a range, and the bench accepts any of them."""
+    def commit_live(self, node, source=None):
+        """Commit during traffic: the copy may land in any word of a range, and the bench accepts any of them.
+
+        source is the ring whose words follow the copy, by default the node's own channel ring."""
+        source = node - 1 if source is None else source
+        if not 0 <= source < m.SOURCES:
+            raise PlanError(f"{self.name}: a live commit of node {node} needs the source that it changes")
         start = self.segment.next_n
         self.wait_core(start + 2, slack=DEADLINE_SLACK)
         self.frame(node, 0x00, 1, write=True)
         channels, top = self.core_configs()
         span = math.ceil((FRAME_CYCLES + 8 + COMMIT_RING_CYCLES) * RING_CYCLE) + 10
         earliest, latest = self.word_of(start), self.word_of(start + span)
-        self.record_config(earliest, latest, [node], channels, top, live=True)
+        self.live_sources.append(source)
+        self.record_config(earliest, latest, [node], channels, top, live=len(self.live_sources) - 1)
         return start, span
 
-    def record_config(self, earliest, latest, nodes, channels, top, live=False):
+    def record_config(self, earliest, latest, nodes, channels, top, live=None):
         previous = self.segment.configs[-1] if self.segment.configs else None
         if previous is None:
             base_channels, base_top = [m.ChannelConfig()] * m.CHANNELS, m.TopConfig()
@@ -255,7 +266,7 @@ class Plan:
         """Release the three resets from the state at time zero, ring and readout first."""
         self.op(OP_RESET, arg=DOMAIN_RING | DOMAIN_RO | DOMAIN_CORE, arg2=0, addr=1)
         self.new_segment()
-        self.segment.configs.append((0, 0, [m.ChannelConfig()] * m.CHANNELS, m.TopConfig(), False))
+        self.segment.configs.append((0, 0, [m.ChannelConfig()] * m.CHANNELS, m.TopConfig(), None))
         self.ring_n = 8
         # The core asks every node for a fresh copy when it leaves reset, and the
         # nodes hold their registers until that copy is done.
@@ -295,11 +306,11 @@ class Plan:
             self.put_core_reset_traffic(traffic)
             channels, top = self.core_configs()
             self.new_segment()
-            self.segment.configs.append((0, 0, [m.ChannelConfig()] * m.CHANNELS, m.TopConfig(), False))
+            self.segment.configs.append((0, 0, [m.ChannelConfig()] * m.CHANNELS, m.TopConfig(), None))
             self.quiet(RECOPY_WORDS, recopy_quiet)
             if during is not None:
                 during()
-            self.segment.configs.append((0, self.word_of(RECOPY_WORDS), channels, top, False))
+            self.segment.configs.append((0, self.word_of(RECOPY_WORDS), channels, top, None))
             # the fresh copy after the reset takes a snapshot as well
             self.segment.snapshots.append((0, self.word_of(RECOPY_WORDS), 0))
             self.last_snapshot = [(len(self.segments) - 1, len(self.segment.snapshots) - 1, False)] * 5
@@ -328,17 +339,21 @@ class Plan:
     def solve(self):
         """Run the model; check that every copy window is free of consequence; resolve status reads."""
         self.results = []
+        self.alternatives = []
         for index, segment in enumerate(self.segments):
             early = self.segment_model(segment, lambda earliest, latest, live: earliest)
-            late = self.segment_model(segment, lambda earliest, latest, live: latest if not live else earliest)
+            late = self.segment_model(segment, lambda earliest, latest, live: latest if live is None else earliest)
             if (early.triggers != late.triggers or comparable(early.attempts) != comparable(late.attempts)
                     or early.snapshots != late.snapshots):
                 raise PlanError(f"{self.name}: segment {index} depends on when a copy lands: "
                                 + describe_difference(early, late))
             self.results.append(early)
-            live = [entry for entry in segment.configs if entry[4]]
+            live = [entry for entry in segment.configs if entry[4] is not None]
+            for entry in live:
+                self.solve_alternatives(index, segment, entry)
             if live:
-                self.solve_alternatives(index, segment, live[0])
+                self.check_live_together(index, segment)
+        self.check_regions()
         for index, node, name, offset, segment_index, snapshot_index, clear in self.snapshot_refs:
             channel_status, top_status = self.results[segment_index].snapshots[snapshot_index]
             if node == 0:
@@ -349,30 +364,90 @@ class Plan:
             self.ops[index]["expect"] = value >> (8 * offset) & 0xFF
 
     def solve_alternatives(self, index, segment, entry):
-        earliest, latest = entry[0], entry[1]
+        earliest, latest, number = entry[0], entry[1], entry[4]
         outcomes = {}
         for word in range(earliest, latest + 1):
             def pick(low, high, live, word=word):
-                return word if live else low
+                return word if live == number else low
             result = self.segment_model(segment, pick)
             key = (tuple((n, t.pos, t.chan) for n, t in result.triggers),
                    tuple(tuple((w, a.data, a.weight, a.extras) for w, a in source) for source in result.attempts))
             outcomes.setdefault(key, (word, result))
-        self.alternatives = (index, earliest, latest, [result for word, result in outcomes.values()])
-        low_n, high_n, low_word, high_word = alternative_regions(self.alternatives)
+        if len(outcomes) > OUTCOMES_MAX:
+            raise PlanError(f"{self.name}: live commit {number} has {len(outcomes)} outcomes")
+        alternative = Alternative(index, self.live_sources[number], earliest, latest,
+                                  [result for word, result in outcomes.values()])
         main = self.results[index]
-
-        def outside(result):
-            triggers = [(n, t.pos, t.chan) for n, t in result.triggers if not low_n <= n < high_n]
-            words = [[(w, a.data) for w, a in source
-                      if not (k in (self.alternative_source, m.SOURCE_LOG) and low_word <= w <= high_word)]
-                     for k, source in enumerate(result.attempts)]
-            return triggers, words
-
         for word, result in outcomes.values():
-            if outside(result) != outside(main):
+            if outside(alternative, result) != outside(alternative, main):
                 raise PlanError(f"{self.name}: a copy in word {word} changes results outside the checked region")
+        self.alternatives.append(alternative)
 
+    def check_live_together(self, index, segment):
+        """Each region must still show one of its own outcomes with every live copy of the segment at its
+        latest word, so that the copies do not act on each other."""
+        result = self.segment_model(segment, lambda earliest, latest, live: earliest if live is None else latest)
+        mine = [alternative for alternative in self.alternatives if alternative.segment == index]
+        for alternative in mine:
+            if inside(alternative, result) not in [inside(alternative, outcome) for outcome in alternative.outcomes]:
+                raise PlanError(f"{self.name}: live commits of segment {index} act on each other")
+        if unclaimed(mine, result) != unclaimed(mine, self.results[index]):
+            raise PlanError(f"{self.name}: live commits of segment {index} change results outside their regions")
+
+    def check_regions(self):
+        if len(self.alternatives) > LIVE_COMMITS_MAX:
+            raise PlanError(f"{self.name}: {len(self.alternatives)} live commits, the bench takes {LIVE_COMMITS_MAX}")
+        ordered = sorted(self.alternatives, key=lambda alternative: (alternative.segment, alternative.earliest))
+        for first, second in zip(ordered, ordered[1:]):
+            _, first_high_n, _, first_high_word = alternative_regions(first)
+            second_low_n, _, second_low_word, _ = alternative_regions(second)
+            if first.segment == second.segment and (second_low_n < first_high_n or second_low_word <= first_high_word):
+                raise PlanError(f"{self.name}: the regions of two live commits overlap in segment {first.segment}")
+
+
+@dataclass
+class Alternative:
+    """The outcomes of one live commit, one for each distinct result among the words where its copy may land."""
+    segment: int
+    source: int
+    earliest: int
+    latest: int
+    outcomes: list
+
+
+def claims_trigger(alternative, segment_index, n):
+    low_n, high_n, _, _ = alternative_regions(alternative)
+    return segment_index == alternative.segment and low_n <= n < high_n
+
+
+def claims_word(alternative, source, segment_index, word):
+    _, _, low_word, high_word = alternative_regions(alternative)
+    return (segment_index == alternative.segment and source in (alternative.source, m.SOURCE_LOG)
+            and low_word <= word <= high_word)
+
+
+def outside(alternative, result):
+    """Triggers and readout words of the alternative's segment that its copy must leave as they are."""
+    triggers = [(n, t.pos, t.chan) for n, t in result.triggers if not claims_trigger(alternative, alternative.segment, n)]
+    words = [[(w, a.data) for w, a in attempts if not claims_word(alternative, source, alternative.segment, w)]
+             for source, attempts in enumerate(result.attempts)]
+    return triggers, words
+
+
+def inside(alternative, result):
+    triggers = [(n, t.pos, t.chan) for n, t in result.triggers if claims_trigger(alternative, alternative.segment, n)]
+    words = [[(w, a.data) for w, a in attempts if claims_word(alternative, source, alternative.segment, w)]
+             for source, attempts in enumerate(result.attempts)]
+    return triggers, words
+
+
+def unclaimed(alternatives, result):
+    triggers = [(n, t.pos, t.chan) for n, t in result.triggers
+                if not any(claims_trigger(alternative, alternative.segment, n) for alternative in alternatives)]
+    words = [[(w, a.data) for w, a in attempts
+              if not any(claims_word(alternative, source, alternative.segment, w) for alternative in alternatives)]
+             for source, attempts in enumerate(result.attempts)]
+    return triggers, words
 
 
 def comparable(attempts):
@@ -397,10 +472,9 @@ def describe_difference(early, late):
 
 def alternative_regions(alternative):
     """Edges of the triggers and words of the readout that depend on where a live copy lands."""
-    _, earliest, latest, _ = alternative
-    low_n = earliest + m.WORD_EDGE_OFFSET + m.TRIGGER_LATENCY - 2
-    high_n = low_n + max(latest - earliest, 0) + 40
-    return low_n, high_n, earliest - 2, latest + 30
+    low_n = alternative.earliest + m.WORD_EDGE_OFFSET + m.TRIGGER_LATENCY - 2
+    high_n = low_n + max(alternative.latest - alternative.earliest, 0) + 40
+    return low_n, high_n, alternative.earliest - 2, alternative.latest + 30
 
 
 # BENCH FILES
@@ -449,60 +523,48 @@ def emit(plan, folder, command):
     write_lines(folder / f"{name}.ring", header, lines)
 
     # TRIGGERS
-    alternative = plan.alternatives
     lines = []
-    low_n = high_n = None
-    if alternative is not None:
-        low_n, high_n, low_word, high_word = alternative_regions(alternative)
-
-    def in_region(segment_index, n):
-        return alternative is not None and segment_index == alternative[0] and low_n <= n < high_n
-
     for segment_index, result in enumerate(plan.results):
         for n, trigger in result.triggers:
-            if not in_region(segment_index, n):
+            if not any(claims_trigger(alternative, segment_index, n) for alternative in plan.alternatives):
                 lines.append(hex_line(1 << 60 | segment_index << 52 | n << 20 | trigger.pos << 12 | trigger.chan << 10, 16))
-    if alternative is not None:
-        for alt_id, result in enumerate(alternative[3]):
+    for number, alternative in enumerate(plan.alternatives):
+        for alt_id, result in enumerate(alternative.outcomes):
             for n, trigger in result.triggers:
-                if in_region(alternative[0], n):
-                    lines.append(hex_line(2 << 60 | alternative[0] << 52 | alt_id << 44 | n << 20
-                                          | trigger.pos << 12 | trigger.chan << 10, 16))
+                if claims_trigger(alternative, alternative.segment, n):
+                    lines.append(hex_line(2 << 60 | alternative.segment << 52 | alt_id << 44 | n << 20
+                                          | trigger.pos << 12 | trigger.chan << 10 | number, 16))
     lines.append(hex_line(0xF << 60, 16))
     write_lines(folder / f"{name}.trig", header, lines)
 
     # READOUT WORDS
     lines = []
-    alt_source = plan.alternative_source if alternative is not None else None
-
-    def diverted(source, segment_index, word):
-        return (alternative is not None and source in (alt_source, m.SOURCE_LOG) and segment_index == alternative[0]
-                and low_word <= word <= high_word)
-
     for source in range(m.SOURCES):
         for segment_index, result in enumerate(plan.results):
             optional = 0 if plan.segments[segment_index].strict and not plan.lossy else 1
             for word, attempt in result.attempts[source]:
-                if diverted(source, segment_index, word):
+                if any(claims_word(alternative, source, segment_index, word) for alternative in plan.alternatives):
                     continue
                 lines.append(hex_line(1 << 124 | source << 120 | segment_index << 112 | min(attempt.weight, 255) << 104
                                       | min(attempt.extras, 255) << 96 | optional << 88 | attempt.data, 32))
-    if alternative is not None:
-        for alt_id, result in enumerate(alternative[3]):
-            for source in (alt_source, m.SOURCE_LOG):
+    for number, alternative in enumerate(plan.alternatives):
+        for alt_id, result in enumerate(alternative.outcomes):
+            for source in dict.fromkeys((alternative.source, m.SOURCE_LOG)):
                 for word, attempt in result.attempts[source]:
-                    if diverted(source, alternative[0], word):
-                        lines.append(hex_line(2 << 124 | source << 120 | alternative[0] << 112 | 1 << 104
-                                              | alt_id << 80 | attempt.data, 32))
+                    if claims_word(alternative, source, alternative.segment, word):
+                        lines.append(hex_line(2 << 124 | source << 120 | alternative.segment << 112 | 1 << 104
+                                              | alt_id << 80 | number << 64 | attempt.data, 32))
     lines.append(hex_line(0xF << 124, 32))
     write_lines(folder / f"{name}.evt", header, lines)
 
     # PARAMETERS
-    parameters = [0x7A0, plan.watchdog_us, int(plan.lossy), len(plan.segments)]
-    if alternative is not None:
-        parameters += [1, alternative[0], low_n, high_n, alt_source, low_word, high_word, len(alternative[3])]
-    else:
-        parameters += [0] * 8
+    parameters = [0x7A0, plan.watchdog_us, int(plan.lossy), len(plan.segments), len(plan.alternatives)]
+    for alternative in plan.alternatives:
+        low_n, high_n, low_word, high_word = alternative_regions(alternative)
+        parameters += [alternative.segment, low_n, high_n, alternative.source, low_word, high_word,
+                       len(alternative.outcomes)]
+    if not plan.alternatives:
+        parameters += [0] * 7
     write_lines(folder / f"{name}.par", header, [hex_line(value, 16) for value in parameters])
     return {
         "stim_lines": sum(1 for _ in open(folder / f"{name}.stim")),

@@ -108,7 +108,10 @@ module tqa_timeout
   logic                    side_enabled;
 
   assign timeout_words = cfg_timeout == '0 ? TIMEOUT_BITS'(1) : cfg_timeout;
-  assign due = armed_q & (count_q == timeout_words);
+  // At least TIMEOUT words since the restart, so a commit that lowers TIMEOUT
+  // below the words already counted gives its event in the first word under
+  // the new setting
+  assign due = armed_q & (count_q >= timeout_words);
 
   // A crossing exactly at the timeout position still lets the timeout fire
   assign uncut = ~c12_priming & (~c12_cut_valid | (c12_cut_pos >= restart_pos_q));

@@ -15,6 +15,8 @@ module dwarka_tqa_tb;
   localparam int SLOTS = 4;
   localparam int RESET_GRACE = 3;
   localparam int RING_DELAY = 6;
+  localparam int LIVE_COMMITS = 8;
+  localparam int PAR_DEPTH = 5 + 7 * LIVE_COMMITS;
 
   // OP CODES
   localparam int OP_END = 8'h00;
@@ -95,7 +97,7 @@ module dwarka_tqa_tb;
   logic [127:0] op_mem [OP_DEPTH];
   logic [63:0] trig_mem [TRIG_DEPTH];
   logic [127:0] evt_mem [EVT_DEPTH];
-  logic [63:0] par_mem [16];
+  logic [63:0] par_mem [PAR_DEPTH];
   string test_name;
 
   int segment_start [SEGMENTS];
@@ -105,10 +107,10 @@ module dwarka_tqa_tb;
   int trig_seen_n [TRIG_DEPTH];
   int evt_first [SOURCES][SEGMENTS];
   int evt_end [SOURCES][SEGMENTS];
-  int alt_trig_first;
-  int alt_trig_end;
-  int alt_evt_first;
-  int alt_evt_end;
+  int alt_trig_first [LIVE_COMMITS];
+  int alt_trig_end [LIVE_COMMITS];
+  int alt_evt_first [LIVE_COMMITS];
+  int alt_evt_end [LIVE_COMMITS];
 
   // RANDOM NUMBERS
   int unsigned random_state = 32'h2545F491;
@@ -135,14 +137,14 @@ module dwarka_tqa_tb;
 
   // SETUP
   bit lossy;
-  bit alt_on;
-  int alt_segment;
-  int alt_n_low;
-  int alt_n_high;
-  int alt_source;
-  int alt_word_low;
-  int alt_word_high;
-  int alt_count;
+  int live_commits;
+  int alt_segment [LIVE_COMMITS];
+  int alt_n_low [LIVE_COMMITS];
+  int alt_n_high [LIVE_COMMITS];
+  int alt_source [LIVE_COMMITS];
+  int alt_word_low [LIVE_COMMITS];
+  int alt_word_high [LIVE_COMMITS];
+  int alt_count [LIVE_COMMITS];
   real watchdog_us;
 
   initial begin
@@ -173,7 +175,7 @@ module dwarka_tqa_tb;
       trig_mem[i] = {4'hF, 60'h0};
     for (int i = 0; i < EVT_DEPTH; i++)
       evt_mem[i] = {4'hF, 124'h0};
-    for (int i = 0; i < 16; i++)
+    for (int i = 0; i < PAR_DEPTH; i++)
       par_mem[i] = '0;
     path = {"tests/cases/", test_name};
     $readmemh({path, ".stim"}, stim_mem);
@@ -194,6 +196,7 @@ module dwarka_tqa_tb;
     int line;
     int source;
     int segment;
+    int live;
     segment_count = 0;
     for (line = 0; line < STIM_DEPTH; line++) begin
       if (stim_mem[line][279:264] == 16'h0) begin
@@ -207,14 +210,22 @@ module dwarka_tqa_tb;
     end
     watchdog_us = real'(par_mem[1]);
     lossy = par_mem[2][0];
-    alt_on = par_mem[4][0];
-    alt_segment = int'(par_mem[5]);
-    alt_n_low = int'(par_mem[6]);
-    alt_n_high = int'(par_mem[7]);
-    alt_source = int'(par_mem[8]);
-    alt_word_low = int'(par_mem[9]);
-    alt_word_high = int'(par_mem[10]);
-    alt_count = int'(par_mem[11]);
+    live_commits = int'(par_mem[4]);
+    if (live_commits > LIVE_COMMITS)
+      $fatal(1, "case %s holds %0d live commits, more than %0d", test_name, live_commits, LIVE_COMMITS);
+    for (int alt = 0; alt < LIVE_COMMITS; alt++) begin
+      alt_segment[alt] = int'(par_mem[5 + 7 * alt]);
+      alt_n_low[alt] = int'(par_mem[6 + 7 * alt]);
+      alt_n_high[alt] = int'(par_mem[7 + 7 * alt]);
+      alt_source[alt] = int'(par_mem[8 + 7 * alt]);
+      alt_word_low[alt] = int'(par_mem[9 + 7 * alt]);
+      alt_word_high[alt] = int'(par_mem[10 + 7 * alt]);
+      alt_count[alt] = int'(par_mem[11 + 7 * alt]);
+      alt_trig_first[alt] = -1;
+      alt_trig_end[alt] = -1;
+      alt_evt_first[alt] = -1;
+      alt_evt_end[alt] = -1;
+    end
 
     for (segment = 0; segment < SEGMENTS; segment++) begin
       trig_first[segment] = 0;
@@ -224,8 +235,6 @@ module dwarka_tqa_tb;
         evt_end[source][segment] = 0;
       end
     end
-    alt_trig_first = -1;
-    alt_trig_end = -1;
     for (line = 0; line < TRIG_DEPTH; line++) begin
       trig_seen_n[line] = -1;
       if (trig_mem[line][63:60] == 4'hF)
@@ -236,13 +245,12 @@ module dwarka_tqa_tb;
           trig_first[segment] = line;
         trig_end[segment] = line + 1;
       end else begin
-        if (alt_trig_first < 0)
-          alt_trig_first = line;
-        alt_trig_end = line + 1;
+        live = int'(trig_mem[line][7:0]);
+        if (alt_trig_first[live] < 0)
+          alt_trig_first[live] = line;
+        alt_trig_end[live] = line + 1;
       end
     end
-    alt_evt_first = -1;
-    alt_evt_end = -1;
     for (line = 0; line < EVT_DEPTH; line++) begin
       if (evt_mem[line][127:124] == 4'hF)
         break;
@@ -253,9 +261,10 @@ module dwarka_tqa_tb;
           evt_first[source][segment] = line;
         evt_end[source][segment] = line + 1;
       end else begin
-        if (alt_evt_first < 0)
-          alt_evt_first = line;
-        alt_evt_end = line + 1;
+        live = int'(evt_mem[line][71:64]);
+        if (alt_evt_first[live] < 0)
+          alt_evt_first[live] = line;
+        alt_evt_end[live] = line + 1;
       end
     end
   endtask
@@ -352,10 +361,10 @@ module dwarka_tqa_tb;
   // TRIGGER CHECK
   int trig_pointer [SEGMENTS];
   int triggers_seen = 0;
-  int alt_seen_count = 0;
-  int alt_seen_n [256];
-  int alt_seen_pos [256];
-  int alt_seen_chan [256];
+  int alt_seen_count [LIVE_COMMITS] = '{default: 0};
+  int alt_seen_n [LIVE_COMMITS][256];
+  int alt_seen_pos [LIVE_COMMITS][256];
+  int alt_seen_chan [LIVE_COMMITS][256];
 
   initial
     for (int segment = 0; segment < SEGMENTS; segment++)
@@ -374,15 +383,16 @@ module dwarka_tqa_tb;
         fail($sformatf("trig_valid while the core is in reset (segment %0d edge %0d)", segment, core_n));
       return;
     end
-    if (alt_on && segment == alt_segment && core_n >= alt_n_low && core_n < alt_n_high) begin
-      if (trig_valid === 1'b1 && alt_seen_count < 256) begin
-        alt_seen_n[alt_seen_count] = core_n;
-        alt_seen_pos[alt_seen_count] = int'(trig_pos);
-        alt_seen_chan[alt_seen_count] = int'(trig_chan);
-        alt_seen_count++;
+    for (int alt = 0; alt < live_commits; alt++)
+      if (segment == alt_segment[alt] && core_n >= alt_n_low[alt] && core_n < alt_n_high[alt]) begin
+        if (trig_valid === 1'b1 && alt_seen_count[alt] < 256) begin
+          alt_seen_n[alt][alt_seen_count[alt]] = core_n;
+          alt_seen_pos[alt][alt_seen_count[alt]] = int'(trig_pos);
+          alt_seen_chan[alt][alt_seen_count[alt]] = int'(trig_chan);
+          alt_seen_count[alt]++;
+        end
+        return;
       end
-      return;
-    end
     expected_n = pointer < trig_end[segment] ? int'(trig_mem[pointer][43:20]) : -1;
     if (expected_n == core_n) begin
       if (trig_valid !== 1'b1)
@@ -471,9 +481,9 @@ module dwarka_tqa_tb;
   int zone_segment [ZONES];
   int zone_low [ZONES];
   int zone_high [ZONES];
-  int alt_evt_seen_count = 0;
-  logic [63:0] alt_evt_seen [256];
-  int alt_evt_seen_source [256];
+  int alt_evt_seen_count [LIVE_COMMITS] = '{default: 0};
+  logic [63:0] alt_evt_seen [LIVE_COMMITS][256];
+  int alt_evt_seen_source [LIVE_COMMITS][256];
   int latency_max = -1;
   int latency_count = 0;
 
@@ -534,15 +544,16 @@ module dwarka_tqa_tb;
     lost = source == 4 ? int'(data[3:0]) : int'(data[4:0]);
     lost_max = source == 4 ? 15 : 31;
     word = int'(data[63:40]);
-    if (alt_on && (source == alt_source || source == 4) && core_segment == alt_segment && word >= alt_word_low
-        && word <= alt_word_high) begin
-      if (alt_evt_seen_count < 256) begin
-        alt_evt_seen[alt_evt_seen_count] = data;
-        alt_evt_seen_source[alt_evt_seen_count] = source;
+    for (int alt = 0; alt < live_commits; alt++)
+      if ((source == alt_source[alt] || source == 4) && core_segment == alt_segment[alt] && word >= alt_word_low[alt]
+          && word <= alt_word_high[alt]) begin
+        if (alt_evt_seen_count[alt] < 256) begin
+          alt_evt_seen[alt][alt_evt_seen_count[alt]] = data;
+          alt_evt_seen_source[alt][alt_evt_seen_count[alt]] = source;
+        end
+        alt_evt_seen_count[alt]++;
+        return;
       end
-      alt_evt_seen_count++;
-      return;
-    end
     if (source_index[source] < 0)
       source_index[source] = evt_first[source][0];
 
@@ -593,7 +604,7 @@ module dwarka_tqa_tb;
     int order;
     int trigger;
     int latency;
-    if (alt_on)
+    if (live_commits > 0)
       return;
     order = line - evt_first[4][segment];
     trigger = trig_first[segment] + order;
@@ -1001,8 +1012,9 @@ module dwarka_tqa_tb;
 
   // ALTERNATIVES
   // A commit during traffic may land in any of several words. The model lists
-  // the outcome of each, and the run must show one of them exactly.
-  function automatic void check_alternatives();
+  // the outcome of each, and the run must show one of them exactly within that
+  // commit's own region of triggers and readout words.
+  function automatic void check_alternatives(int live);
     bit matched;
     int count;
     int line;
@@ -1010,49 +1022,51 @@ module dwarka_tqa_tb;
     int index;
     bit same;
     matched = 1'b0;
-    for (alt = 0; alt < alt_count && !matched; alt++) begin
+    for (alt = 0; alt < alt_count[live] && !matched; alt++) begin
       same = 1'b1;
       count = 0;
-      for (line = alt_trig_first; line >= 0 && line < alt_trig_end; line++)
-        if (int'(trig_mem[line][51:44]) == alt) begin
-          if (count >= alt_seen_count || alt_seen_n[count] != int'(trig_mem[line][43:20])
-              || alt_seen_pos[count] != int'(trig_mem[line][19:12]) || alt_seen_chan[count] != int'(trig_mem[line][11:10]))
+      for (line = alt_trig_first[live]; line >= 0 && line < alt_trig_end[live]; line++)
+        if (int'(trig_mem[line][7:0]) == live && int'(trig_mem[line][51:44]) == alt) begin
+          if (count >= alt_seen_count[live] || alt_seen_n[live][count] != int'(trig_mem[line][43:20])
+              || alt_seen_pos[live][count] != int'(trig_mem[line][19:12])
+              || alt_seen_chan[live][count] != int'(trig_mem[line][11:10]))
             same = 1'b0;
           count++;
         end
-      if (count != alt_seen_count)
+      if (count != alt_seen_count[live])
         same = 1'b0;
       for (int source = 0; source < SOURCES; source++) begin
         count = 0;
         index = 0;
-        for (line = alt_evt_first; line >= 0 && line < alt_evt_end; line++)
-          if (int'(evt_mem[line][87:80]) == alt && int'(evt_mem[line][123:120]) == source) begin
-            while (index < alt_evt_seen_count && alt_evt_seen_source[index] != source)
+        for (line = alt_evt_first[live]; line >= 0 && line < alt_evt_end[live]; line++)
+          if (int'(evt_mem[line][71:64]) == live && int'(evt_mem[line][87:80]) == alt
+              && int'(evt_mem[line][123:120]) == source) begin
+            while (index < alt_evt_seen_count[live] && alt_evt_seen_source[live][index] != source)
               index++;
-            if (index >= alt_evt_seen_count || stream_key(source, alt_evt_seen[index]) != evt_mem[line][63:0])
+            if (index >= alt_evt_seen_count[live] || stream_key(source, alt_evt_seen[live][index]) != evt_mem[line][63:0])
               same = 1'b0;
             index++;
             count++;
           end
-        for (int seen = 0; seen < alt_evt_seen_count; seen++)
-          if (alt_evt_seen_source[seen] == source)
+        for (int seen = 0; seen < alt_evt_seen_count[live]; seen++)
+          if (alt_evt_seen_source[live][seen] == source)
             count--;
         if (count != 0)
           same = 1'b0;
       end
       if (same) begin
         matched = 1'b1;
-        $display("INFO the live commit matched outcome %0d of %0d", alt, alt_count);
+        $display("INFO live commit %0d matched outcome %0d of %0d", live, alt, alt_count[live]);
       end
     end
     if (!matched) begin
-      fail($sformatf("the live commit matched none of %0d outcomes: %0d triggers and %0d words seen", alt_count,
-                     alt_seen_count, alt_evt_seen_count));
-      for (index = 0; index < alt_seen_count && index < 16; index++)
-        $display("INFO seen trigger edge %0d pos %0d chan %0d", alt_seen_n[index], alt_seen_pos[index],
-                 alt_seen_chan[index]);
-      for (index = 0; index < alt_evt_seen_count && index < 16; index++)
-        $display("INFO seen word %h", alt_evt_seen[index]);
+      fail($sformatf("live commit %0d matched none of %0d outcomes: %0d triggers and %0d words seen", live,
+                     alt_count[live], alt_seen_count[live], alt_evt_seen_count[live]));
+      for (index = 0; index < alt_seen_count[live] && index < 16; index++)
+        $display("INFO seen trigger edge %0d pos %0d chan %0d", alt_seen_n[live][index], alt_seen_pos[live][index],
+                 alt_seen_chan[live][index]);
+      for (index = 0; index < alt_evt_seen_count[live] && index < 16; index++)
+        $display("INFO seen word %h", alt_evt_seen[live][index]);
     end
   endfunction
 
@@ -1100,8 +1114,8 @@ module dwarka_tqa_tb;
         for (int line = first; line < evt_end[source][segment]; line++)
           skip(source, line, segment, 1'b0, dummy);
       end
-    if (alt_on)
-      check_alternatives();
+    for (int live = 0; live < live_commits; live++)
+      check_alternatives(live);
     if (ring_queue.size() > 0 || ring_responses_pending > 0)
       fail("ring frames still in flight at the end");
   endfunction
