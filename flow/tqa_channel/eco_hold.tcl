@@ -72,8 +72,11 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
 # LEFTOVER HOLD ENDPOINTS
 # The repair leaves a flop fed straight from a sample port short (RSZ-0064,
 # u_input/out_samples[18] in run r13), although its setup has 0.5 ns to
-# spare. Each endpoint still under the margin in any scene gets a delay cell
-# at its pin, as long as setup keeps 0.2 ns.
+# spare. Each endpoint still under the margin in any scene, with 0.2 ns of
+# setup, gets a delay cell at its pin. The delay cell takes about 0.33 ns at
+# the slow corner, more than such a pin may have (sign-off read -0.043 ns
+# after it at u_input/out_samples[41] in run r54), so where setup falls
+# under 0.1 ns with it, a plain buffer takes its place.
 set leftovers {}
 foreach scene $scenes {
   foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_margin \
@@ -99,8 +102,16 @@ foreach pin $leftovers {
   insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -net [get_nets -of_objects [get_pins $pin]] \
     -load_pins [get_pins $pin] -buffer_name hold_leftover \
     -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+  set cell [get_cells -of_objects $driver]
+  set after [get_property [get_pins $pin] slack_max]
+  if {$after < 0.1} {
+    replace_cell $cell sg13g2_buf_1
+    set after [get_property [get_pins $pin] slack_max]
+  }
   incr delay_cells
-  puts "eco_hold.tcl: delay cell at $pin"
+  puts [format "eco_hold.tcl: %s at %s, setup slack %.3f ns before, %.3f ns after" \
+    [get_property $cell ref_name] $pin $setup $after]
 }
 
 # SRAM INPUT SLEW
