@@ -13,15 +13,28 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../base/6_final.odb ../base/6_final.sdc
 
-set scenes $::env(CORNERS)
-foreach scene $scenes {
-  set extraction [lindex [split $scene _] 0]
-  set spef [glob -nocomplain $::env(ECO_SPEF_DIR)/${extraction}_*.spef]
-  if {[llength $spef] != 1} {
-    error "eco_hold.tcl: not one sign-off extraction for $scene in $::env(ECO_SPEF_DIR)"
+proc read_extraction {scenes} {
+  foreach scene $scenes {
+    set extraction [lindex [split $scene _] 0]
+    set spef [glob -nocomplain $::env(ECO_SPEF_DIR)/${extraction}_*.spef]
+    if {[llength $spef] != 1} {
+      error "eco_hold.tcl: not one sign-off extraction for $scene in $::env(ECO_SPEF_DIR)"
+    }
+    read_spef -corner $scene [lindex $spef 0]
   }
-  read_spef -corner $scene [lindex $spef 0]
 }
+set scenes $::env(CORNERS)
+read_extraction $scenes
+
+# PORT BUDGETS ON THE EXTRACTION
+# The flow's written SDC keeps as the ports' reference pin the register that
+# stood at the mean clock arrival in the flow's estimate. The flow's SDC,
+# read again on the built tree and the extraction, takes the mean arrival as
+# sign-off does (0.085 ns later at clk_core in run r54), and the extraction
+# is read once more for the loads that the SDC sets.
+set ::clock_tree_built 1
+read_sdc $::env(TQA_ROOT)/constraints/tqa_channel.flow.sdc
+read_extraction $scenes
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -66,6 +79,39 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SAMPLE PORTS SHORT OF SETUP
+# The base flow's hold buffers on a sample port's path can leave its flop
+# with little setup, and the route after this stage moves such a path by
+# about 0.1 ns (u_input/out_samples[7]: 0.06 ns on the base's extraction,
+# -0.007 ns in sign-off, run r54). Where such a flop has under 0.2 ns of
+# setup and over 0.1 ns of hold, the hold buffer that drives it goes, which
+# gives back about 0.1 ns of setup and takes about 0.05 ns of hold at the
+# fast corner.
+set short {}
+foreach path [find_timing_paths -path_delay max -from [get_ports {smp_data[*] smp_valid}] -slack_max 0.2 \
+    -group_path_count 1000 -endpoint_path_count 1] {
+  lappend short [get_full_name [get_property $path endpoint]]
+}
+# Buffers go in one call, and the extraction is read again, since timing
+# after a buffer's removal crashed the timer on its stale nets.
+set unbuffer {}
+foreach name $short {
+  set pin [get_pins $name]
+  if {[get_property $pin slack_min] <= 0.1} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set cell [get_cells -of_objects $driver]
+  if {![string match *hold* [get_full_name $cell]]} continue
+  puts [format "eco_hold.tcl: %s goes before %s, setup %.3f ns, hold %.3f ns" [get_full_name $cell] \
+    $name [get_property $pin slack_max] [get_property $pin slack_min]]
+  lappend unbuffer $cell
+}
+set unbuffered [llength $unbuffer]
+if {$unbuffered > 0} {
+  remove_buffers $unbuffer
+  read_extraction $scenes
+}
+puts "eco_hold.tcl: $unbuffered buffers removed on sample port paths"
+
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
   -match_cell_footprint -verbose
 
@@ -74,9 +120,9 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
 # u_input/out_samples[18] in run r13), although its setup has 0.5 ns to
 # spare. Each endpoint still under the margin in any scene, with 0.2 ns of
 # setup, gets a delay cell at its pin. The delay cell takes about 0.33 ns at
-# the slow corner, more than such a pin may have (sign-off read -0.043 ns
-# after it at u_input/out_samples[41] in run r54), so where setup falls
-# under 0.1 ns with it, a plain buffer takes its place.
+# the slow corner (u_input/out_samples[41] fell to -0.043 ns in sign-off
+# with it, run r54), so where setup falls under 0.2 ns with it, a plain
+# buffer takes its place.
 set leftovers {}
 foreach scene $scenes {
   foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $hold_margin \
@@ -105,7 +151,7 @@ foreach pin $leftovers {
   set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
   set cell [get_cells -of_objects $driver]
   set after [get_property [get_pins $pin] slack_max]
-  if {$after < 0.1} {
+  if {$after < 0.2} {
     replace_cell $cell sg13g2_buf_1
     set after [get_property [get_pins $pin] slack_max]
   }
