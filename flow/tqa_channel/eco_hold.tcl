@@ -92,9 +92,9 @@ foreach path [find_timing_paths -path_delay max -from [get_ports {smp_data[*] sm
     -group_path_count 1000 -endpoint_path_count 1] {
   lappend short [get_full_name [get_property $path endpoint]]
 }
-# Buffers go in one call, and the extraction is read again, since timing
-# after a buffer's removal crashed the timer on its stale nets.
-set unbuffer {}
+# The extraction is read again after the removals, since the next timing
+# query crashed the timer on the removed buffers' nets.
+set unbuffered 0
 foreach name $short {
   set pin [get_pins $name]
   if {[get_property $pin slack_min] <= 0.1} continue
@@ -103,11 +103,10 @@ foreach name $short {
   if {![string match *hold* [get_full_name $cell]]} continue
   puts [format "eco_hold.tcl: %s goes before %s, setup %.3f ns, hold %.3f ns" [get_full_name $cell] \
     $name [get_property $pin slack_max] [get_property $pin slack_min]]
-  lappend unbuffer $cell
+  remove_buffers $cell
+  incr unbuffered
 }
-set unbuffered [llength $unbuffer]
 if {$unbuffered > 0} {
-  remove_buffers $unbuffer
   read_extraction $scenes
 }
 puts "eco_hold.tcl: $unbuffered buffers removed on sample port paths"
