@@ -132,9 +132,10 @@ $(eval $(call backend_rules,dwarka_tqa,$(CHANNEL_GDS)))
 # names the base layout, further variables of the ECO step, the GDS files
 # that the level merges, the variables of flow/trunk_guides.tcl, which both
 # the ECO and its route step read, further files that the ECO script runs
-# (the top's flow/layer_rc.py), and the route step's own script after the
-# detailed route with the files that it runs, where it is not
-# flow/antenna_pins.tcl alone (the top's flow/dwarka_tqa/route_post.tcl).
+# (the top's flow/layer_rc.py). After the detailed route, both levels' route
+# steps run flow/route_post.tcl: the diodes, then the trunks over the trunk
+# report's allowance routed again (flow/trunk_reroute.tcl).
+ROUTE_POST := flow/route_post.tcl flow/trunk_reroute.tcl flow/trunk_blocks.py
 define eco_rules
 $(1)_ECO := $(BUILD)/$(1)/$(ORFS_RESULTS)/$(1)/eco
 $(1)_FINAL := $$($(1)_ECO)
@@ -156,9 +157,9 @@ $$($(1)_ECO)/5_1_grt.odb: $(BUILD)/$(1)/base_parasitics.done \
 		RUN_LOG_NAME_STEM=5_0_eco ECO_SPEF_DIR=$(TQA_ROOT)/$$($(1)_BASE_SIGNOFF)/parasitics
 
 $$($(1)_ECO)/5_route.odb: $$($(1)_ECO)/5_1_grt.odb $$(call sources,$(1)_eco_route,flow/antenna_pins.tcl \
-		flow/trunk_guides.tcl $(BUILD)/stamps/$(1)_trunk_guides.vars $(8))
+		flow/trunk_guides.tcl $(BUILD)/stamps/$(1)_trunk_guides.vars $(ROUTE_POST))
 	$$(call orfs_backend,$(1)) FLOW_VARIANT=eco \
-		POST_DETAIL_ROUTE_TCL=$(TQA_ROOT)/$(or $(firstword $(8)),flow/antenna_pins.tcl) $(6) \
+		POST_DETAIL_ROUTE_TCL=$(TQA_ROOT)/flow/route_post.tcl $(6) \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $$($(1)_ECO)/6_final.odb: $$($(1)_ECO)/5_route.odb
@@ -189,8 +190,7 @@ eco_corners = CORNERS="slow fast slow_platform fast_platform" \
 
 $(eval $(call eco_rules,tqa_channel,flow/tqa_channel/eco_hold.tcl,FINAL,$(call eco_corners,),))
 $(eval $(call eco_rules,dwarka_tqa,flow/dwarka_tqa/eco.tcl,FINAL,$(call eco_corners,top),$(CHANNEL_GDS),\
-	TRUNK_GUIDES_KEEP_RUNS=1 TRUNK_GUIDES_PIN_ENDS=1,flow/layer_rc.py,\
-	flow/dwarka_tqa/route_post.tcl flow/dwarka_tqa/trunk_reroute.tcl flow/dwarka_tqa/trunk_blocks.py))
+	TRUNK_GUIDES_KEEP_RUNS=1 TRUNK_GUIDES_PIN_ENDS=1,flow/layer_rc.py))
 
 # VIEWS OF A LEVEL
 # flow/abstract.tcl writes a level's LEF and its Liberty view for one corner

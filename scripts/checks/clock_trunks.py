@@ -44,7 +44,7 @@ def off_trunk_layers(net, lengths):
     return sum(length for layer, length in lengths.items() if layer not in TRUNK_LAYERS), pins
 
 
-# The measures above serve flow/dwarka_tqa/trunk_blocks.py too, which
+# The measures above serve flow/trunk_blocks.py too, which
 # imports them; the check runs only as a script.
 if __name__ == "__main__":
     if len(sys.argv) != 2:

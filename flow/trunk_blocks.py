@@ -1,5 +1,5 @@
 # TRUNK RUNS BELOW METAL4
-# Reads a routed top and writes, for flow/dwarka_tqa/trunk_reroute.tcl, the
+# Reads a routed level and writes, for flow/trunk_reroute.tcl, the
 # clock trunk nets with more wire off Metal4 and Metal5 than the trunk
 # report allows, and the routing blockages that keep Metal2 and Metal3 from
 # them when they are routed again.
@@ -34,7 +34,7 @@ import sys
 
 import odb
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts", "checks"))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts", "checks"))
 from clock_trunks import STUB_PER_PIN_UM, lengths_by_layer, off_trunk_layers  # noqa: E402
 
 LOWER = ("Metal2", "Metal3")

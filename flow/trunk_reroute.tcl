@@ -1,9 +1,10 @@
 # TRUNKS ROUTED AGAIN
-# Sourced by flow/dwarka_tqa/route_post.tcl after the detailed route and its
+# Sourced by flow/route_post.tcl after the detailed route and its
 # antenna rounds. The detailed router joins trunk pins on Metal2 and Metal3
-# wherever those are free, whatever the guides' layers (release 1.1: eleven
-# of 612 trunk nets over the trunk report's stub allowance, up to 57 um off
-# Metal4 and Metal5). flow/dwarka_tqa/trunk_blocks.py names the trunk nets
+# wherever those are free, whatever the guides' layers (top of release 1.1:
+# eleven of 612 trunk nets over the trunk report's stub allowance, up to 57
+# um off Metal4 and Metal5; channel of release 1.5 before this step ran
+# there: three of 312, up to 55.6 um). flow/trunk_blocks.py names the trunk nets
 # over the allowance and the free Metal2 and Metal3 track stretches round
 # them. Those nets lose their wires, the stretches are made routing
 # blockages for one detailed route, which routes only the nets without wire
@@ -43,7 +44,7 @@ set scratch $::env(RESULTS_DIR)/trunk_reroute.odb
 set listing $::env(RESULTS_DIR)/trunk_reroute.txt
 for {set round 1} {$round <= 3} {incr round} {
   write_db $scratch
-  exec $::env(OPENROAD_EXE) -python -no_splash -exit $::env(TQA_ROOT)/flow/dwarka_tqa/trunk_blocks.py \
+  exec $::env(OPENROAD_EXE) -python -no_splash -exit $::env(TQA_ROOT)/flow/trunk_blocks.py \
     $scratch $listing >@ stdout 2>@ stdout
   file delete $scratch
   set nets {}
