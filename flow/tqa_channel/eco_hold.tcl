@@ -111,15 +111,6 @@ if {$unbuffered > 0} {
 }
 puts "eco_hold.tcl: $unbuffered buffers removed on sample port paths"
 
-# SETUP ON THE KIT'S LIBERTY
-# The base flow repairs setup on the platform's Liberty alone, and the kit's
-# slow corner is slower: in run r54 the channel met setup by 0.108 ns on the
-# platform's files and missed it by 0.061 ns on the kit's, at
-# u_former/wr_data[32]. Setup is repaired here in every scene, with sizes of
-# the same footprint, to a margin of 0.1 ns, since the route after this
-# stage moves a path by about that much (u_input/out_samples[7], run r54).
-repair_timing -setup -setup_margin 0.1 -match_cell_footprint -verbose
-
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
   -match_cell_footprint -verbose
 
