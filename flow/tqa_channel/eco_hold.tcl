@@ -207,6 +207,18 @@ foreach inst [$block getInsts] {
 }
 puts "eco_hold.tcl: $sram_buffers buffers at SRAM inputs"
 
+# HOLD AGAIN BEHIND THE SRAM BUFFERS
+# A buffer at an SRAM input sharpens the edge there and takes back delay that
+# the hold repair counted on: in run r54 the buffers at u_ram_lo's B_ADDR
+# pins left B_ADDR[1] of u_ram_hi at -0.007 ns of hold at the kit's fast
+# corner after this stage, and -0.020 ns in the flat timing on sign-off's
+# extraction. Hold is therefore repaired once more with the buffers in
+# place, with the same margins.
+if {$sram_buffers > 0} {
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
+    -match_cell_footprint -verbose
+}
+
 # New and resized cells are the ones the legaliser may move.
 set changed {}
 foreach inst [$block getInsts] {
