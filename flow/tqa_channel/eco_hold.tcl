@@ -207,18 +207,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco_hold.tcl: $sram_buffers buffers at SRAM inputs"
 
-# HOLD AGAIN BEHIND THE SRAM BUFFERS
-# A buffer at an SRAM input sharpens the edge there and takes back delay that
-# the hold repair counted on: in run r54 the buffers at u_ram_lo's B_ADDR
-# pins left B_ADDR[1] of u_ram_hi at -0.007 ns of hold at the kit's fast
-# corner after this stage, and -0.020 ns in the flat timing on sign-off's
-# extraction. Hold is therefore repaired once more with the buffers in
-# place, with the same margins.
-if {$sram_buffers > 0} {
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
-    -match_cell_footprint -verbose
-}
-
 # New and resized cells are the ones the legaliser may move.
 set changed {}
 foreach inst [$block getInsts] {
@@ -267,6 +255,49 @@ if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
 }
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$route_args
+
+# HOLD AT GLOBAL ROUTE
+# The repairs above see the new cells' nets without parasitics and the old
+# nets with the base's. A buffer at one SRAM's input takes that load off the
+# net that still feeds the other SRAM's pin, which then switches earlier: in
+# run r54 the repairs found no hold miss after the SRAM buffers, but on the
+# global route u_ram_hi/B_ADDR[1] read -0.007 ns of hold at the kit's fast
+# corner, and -0.020 ns in the flat timing on sign-off's extraction. So hold
+# is read here on the global route and repaired once more with the same
+# margins, the new cells are legalised alone and their nets routed
+# incrementally, before the trunk guides are cut.
+estimate_parasitics -global_routing
+puts "eco_hold.tcl: slack at global route, before its hold repair"
+tqa_report_worst
+set before_grt [tqa_cells $block]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
+  -match_cell_footprint -verbose
+set changed_grt 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_grt $name] || [dict get $before_grt $name] ne [[$inst getMaster] getName]} {
+    incr changed_grt
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_hold.rpt
+puts "eco_hold.tcl: $changed_grt new or resized cells at global route"
 source $::env(TQA_ROOT)/flow/trunk_guides.tcl
 
 puts "eco_hold.tcl: slack after the ECO at global route"
