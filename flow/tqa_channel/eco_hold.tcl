@@ -111,6 +111,22 @@ if {$unbuffered > 0} {
 }
 puts "eco_hold.tcl: $unbuffered buffers removed on sample port paths"
 
+# SETUP ON THE KIT'S SLOW CORNER
+# The route after this stage lengthens some paths: in run r54 the path to
+# u_former/wr_data[32] had 0.079 ns of setup at the kit's slow corner on the
+# base's extraction and -0.061 ns on sign-off's extraction of the release,
+# 0.148 ns more arrival spread over its 30 stages. Cells on paths under
+# 0.2 ns of setup in any scene are therefore sized up within their
+# footprints, in the functional mode (test_mode and scan_en held at 0 as in
+# sign-off's func constraints, since with the scan ports free the flow's
+# SDC reads about -1 ns at scan_out[0], which sign-off does not). Only
+# sizing: buffer removal crashed here without a global route
+# (GlobalRouter::getPinGridPositions).
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_timing -setup -setup_margin 0.2 -match_cell_footprint -skip_buffering \
+  -skip_buffer_removal -skip_gate_cloning -skip_size_down -verbose
+unset_case_analysis [get_ports {test_mode scan_en}]
+
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
   -match_cell_footprint -verbose
 
