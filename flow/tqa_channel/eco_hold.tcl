@@ -111,22 +111,6 @@ if {$unbuffered > 0} {
 }
 puts "eco_hold.tcl: $unbuffered buffers removed on sample port paths"
 
-# SETUP ON THE KIT'S SLOW CORNER
-# The route after this stage lengthens some paths: in run r54 the path to
-# u_former/wr_data[32] had 0.079 ns of setup at the kit's slow corner on the
-# base's extraction and -0.061 ns on sign-off's extraction of the release,
-# 0.148 ns more arrival spread over its 30 stages. Cells on paths under
-# 0.2 ns of setup in any scene are therefore sized up within their
-# footprints, in the functional mode (test_mode and scan_en held at 0 as in
-# sign-off's func constraints, since with the scan ports free the flow's
-# SDC reads about -1 ns at scan_out[0], which sign-off does not). Only
-# sizing: buffer removal crashed here without a global route
-# (GlobalRouter::getPinGridPositions).
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin 0.2 -match_cell_footprint -skip_buffering \
-  -skip_buffer_removal -skip_gate_cloning -skip_size_down -verbose
-unset_case_analysis [get_ports {test_mode scan_en}]
-
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
   -match_cell_footprint -verbose
 
@@ -272,18 +256,19 @@ if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$route_args
 
-# HOLD AT GLOBAL ROUTE
+# TIMING AT GLOBAL ROUTE
 # The repairs above see the new cells' nets without parasitics and the old
 # nets with the base's. A buffer at one SRAM's input takes that load off the
 # net that still feeds the other SRAM's pin, which then switches earlier: in
 # run r54 the repairs found no hold miss after the SRAM buffers, but on the
 # global route u_ram_hi/B_ADDR[1] read -0.007 ns of hold at the kit's fast
-# corner, and -0.020 ns in the flat timing on sign-off's extraction. So hold
-# is read here on the global route and repaired once more with the same
-# margins, the new cells are legalised alone and their nets routed
-# incrementally, before the trunk guides are cut.
+# corner, and -0.020 ns in the flat timing on sign-off's extraction. So
+# timing is read here on the global route, setup (below) and hold are
+# repaired once more, hold with the same margins, and the new and resized
+# cells are legalised alone and their nets routed incrementally, before the
+# trunk guides are cut.
 estimate_parasitics -global_routing
-puts "eco_hold.tcl: slack at global route, before its hold repair"
+puts "eco_hold.tcl: slack at global route, before its repairs"
 tqa_report_worst
 set before_grt [tqa_cells $block]
 set locked {}
@@ -294,6 +279,22 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+# Setup on the kit's slow corner: the route after this stage lengthens some
+# paths, and in run r54 the path to u_former/wr_data[32] went from 0.079 ns
+# of setup at the kit's slow corner on the base's extraction to -0.061 ns on
+# sign-off's extraction of the release (0.148 ns more arrival over its 30
+# stages). The global route shows the new wires, so cells on paths under
+# 0.15 ns of setup in any scene are sized up here within their footprints,
+# in the functional mode: test_mode and scan_en are held at 0 as in
+# sign-off's func constraints, since with the scan ports free the flow's SDC
+# reads about -1 ns at scan_out[0], which sign-off does not. Only sizing:
+# before the global route, the sizing crashed in the router's callback
+# (GlobalRouter::addDirtyNet) and buffer removal in
+# GlobalRouter::getPinGridPositions.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_timing -setup -setup_margin 0.15 -match_cell_footprint -skip_buffering \
+  -skip_buffer_removal -skip_gate_cloning -skip_size_down -verbose
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
   -match_cell_footprint -verbose
 set changed_grt 0
