@@ -124,8 +124,9 @@ $(eval $(call backend_rules,dwarka_tqa,$(CHANNEL_GDS)))
 # Each level's release is its flow variant "eco": timing is repaired on the
 # routed base variant against sign-off's own extraction of it, and the flow's
 # detailed route, fill, final and GDS steps follow. The channel's stage
-# repairs hold (flow/tqa_channel/eco_hold.tcl), the top's setup, hold, slew
-# and its output port buffers (flow/dwarka_tqa/eco.tcl). After the detailed
+# repairs hold, and on its own global route sizes cells for setup
+# (flow/tqa_channel/eco_hold.tcl); the top's repairs setup, hold, slew and
+# its output port buffers (flow/dwarka_tqa/eco.tcl). After the detailed
 # route, flow/antenna_pins.tcl puts a diode at each gate pin that the router's
 # antenna ratio and the pin's own metal bring to 90% of the limit, and routes
 # again. Arguments: the level, its ECO script, the sign-off variable that

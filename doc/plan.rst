@@ -402,6 +402,20 @@ more where flat timing later read -0.100 ns, and a repeater's 1.047 ns of
 slew as under 0.6 ns (runs r32 and r35). The flow's own steps and the
 channel's ECO keep the platform's figures.
 
+The channel's ECO repairs hold on sign-off's extraction of its base and
+then removes every signal wire and routes the block globally again. That
+route moves paths: in run r54 a 30-stage path to ``u_former/wr_data[32]``
+went from +0.079 to -0.061 ns of setup at the kit's slow corner, a few ps
+a stage, and the buffers put at SRAM inputs after the hold repair took
+load off nets that still fed the other SRAM, which left
+``u_ram_hi/B_ADDR[1]`` at -0.020 ns of hold at the kit's fast corner. So
+the ECO reads timing again on its own global route, sizes up cells on paths
+under 0.15 ns of setup there (within their footprints, in the functional
+mode) and repairs hold once more, before the detailed route. In run r55
+that found 90 endpoints under the setup margin, made 39 resizes and added 2
+hold buffers (38 cells new or resized), and flat timing read +0.104 ns of
+slow setup and +0.025 ns of fast hold on the kit's Liberty.
+
 Size
 ----
 
@@ -644,12 +658,15 @@ neighbouring pins below the trunk layers, and each trunk's Metal4 and Metal5
 guides are one routing cell wider on either side. The top keeps guides that
 span more than one routing cell whole, because cutting them stopped its
 detailed router (run r20), and cuts a pin's lower guides round the end that
-faces the net's nearest other pin. The channel's trunks pass from release
-1.1 on (0 of 285). At the top the detailed router still joins some trunk
+faces the net's nearest other pin. The channel's trunks passed in
+releases 1.1 to 1.4 (0 of 285); release 1.5's first build (run r54) left 3
+of its 312 over the allowance, and from release 1.5 on the channel's route
+step routes them again as the top's does (below): 2 nets, then none, and
+0 of 312 (run r55). At the top the detailed router still joins some trunk
 pins on Metal2 and Metal3 where those are free, since the guides' layers do
 not bind its costs: 11 of 612 top trunks in release 1.1 (run r37). From
 release 1.2 on, the top's route step routes the trunks over the report's
-allowance again after its antenna rounds (``flow/dwarka_tqa/trunk_reroute.tcl``),
+allowance again after its antenna rounds (``flow/trunk_reroute.tcl``),
 which left 6 of 612 (run r44): five two-pin links between neighbouring
 buffers with 10.1 to 12.4 um off Metal4 and Metal5, and one link with a 13.0
 um Metal3 run at its far pin. The blockages that were meant to keep Metal2
@@ -669,7 +686,9 @@ placed yet; and ``flow/antenna_pins.tcl`` puts a repeated diode under the
 gate's own Metal2 run, where the router had joined the diodes beside the
 gate above that run and the route step stopped (trials r48 and r49). Both
 levels' trunks pass in release 1.4 (0 of 285 and 0 of 612, run r50); the
-top's route step rerouted 5 trunk nets, then 1, then none.
+top's route step rerouted 5 trunk nets, then 1, then none. In release 1.5
+both pass again (0 of 312 and 0 of 566, run r55); each level's route step
+rerouted 2 trunk nets, then none.
 
 Verification
 ------------
