@@ -559,3 +559,23 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      - 17 (global)
      -
      - 469,030 after the tree
+   * - r54_release_1_5
+     - 0d51b5a
+     - both
+     - release build of the timeout mend with the channel hold ECO that frees sample flops short of setup: channel SIGNOFF PASS with the release bars (30 checks); own checks miss clock trunks (3 of 312, up to 55.6 um off Metal4 and Metal5) and flat timing on the kit's Liberty (slow setup -0.061 ns at u_former/wr_data[32], fast hold -0.020 ns at u_ram_hi/B_ADDR[1]), both from the ECO's route; the top was stopped after its base variant, unsigned
+     - +0.108 channel
+     - 0.000
+     - +0.003 channel (fast)
+     - 0 (global)
+     - 0 (drc passed, channel)
+     - 365,467 channel
+   * - r55_release_1_5
+     - d933a6a
+     - both
+     - release 1.5: SIGNOFF PASS with the release bars at both levels (channel 30, top 31 checks); the channel's ECO sizes for setup and repairs hold again on its global route and its route step reroutes trunks over the allowance; clock trunks pass at both levels (0 of 312, 0 of 566) and flat timing on both Liberty revisions; own checks fail at plain channels (G3) and the strict antenna check at the top (one gate at 220.9, no diode); hand-off at afd47bb
+     - +0.145 channel, +0.512 top
+     - 0.000
+     - +0.055 channel, +0.077 top (fast)
+     - 0 (global)
+     - 0 (drc passed)
+     - 365,691 channel, 473,118 top

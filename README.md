@@ -10,12 +10,80 @@ drives the trigger and serves one readout port for all five logs. The channel
 partition `tqa_channel` is hardened once and placed four times in the top
 `dwarka_tqa`. The flow is OpenROAD-flow-scripts with the project's own hooks.
 
-![Release 1.4 of the top: the L outline with the empty notch at the top left, four channel partitions (green), the top core's trigger log SRAMs (blue), the top's filled rows (grey) and the TopMetal2 straps](doc/layout_dwarka_tqa.png)
+![Release 1.5 of the top: the L outline with the empty notch at the top left, four channel partitions (green), the top core's trigger log SRAMs (blue), the top's filled rows (grey) and the TopMetal2 straps](doc/layout_dwarka_tqa.png)
 
-The picture is the top of release 1.4 (run r50_release_1_4, drawn by
+The picture is the top of release 1.5 (run r55_release_1_5, drawn by
 scripts/layout_picture.py from its database; doc/layout_tqa_channel.png is
-the channel of releases 1.1 to 1.4, run r32_release_1_1, whose database
-release 1.4 rebuilt equal in content).
+the channel of release 1.5, run r55, drawn the same way and equal byte for
+byte to the picture of releases 1.1 to 1.4).
+
+## Release 1.5
+
+Release 1.5 is commit d933a6a for both levels (run r55_release_1_5). It
+carries the timeout mend (`tqa_timeout` falls due once at least `TIMEOUT`
+words have passed since its restart), the interface's and plan's twelve
+stated behaviours, and a changed channel ECO: it routes the clock trunks
+over the allowance again, as the top's route step does, and reads timing
+on its own global route, where it sizes for setup and repairs hold once
+more (below, "Changes after release 1.4"). The channel and the top were
+built again, the channel from its base variant (equal in content to run
+r54's build from synthesis) and the top from its synthesized database.
+Both levels say **SIGNOFF PASS** with the release bars (`signoff run
+--release`, run r55): 30 checks passed at the channel and 31 at the top,
+DRC, LVS and record among them, with the die_area goals. The design is
+**not signed off as a whole**: two own checks fail at the top. Plain
+channels (review finding G3) stand in signoff/pending as in every release.
+The strict antenna check, which passed in release 1.4, finds one gate over
+its limit: the input of the partition output buffer
+`partition_out_buffer14301` behind `u_ch0/evt_data[3]`, three gate shapes
+at a cumulative ratio of 220.9 on Metal4 to TopMetal2 (limit 200). The
+top's ECO gives a diode only to a top gate on a channel output net more
+than 20 um from the channel's pin; this buffer, which the ECO puts beside
+the pin before that step, stands 25.4 um from it in the release, so the
+legaliser moved it after the diode step (read from the script, not traced
+in a run). Every other own check passes at both levels, among them clock
+trunks (0 of 312 and 0 of 566) and flat timing on both Liberty revisions.
+The figures below are run r55's, from commit d933a6a's build, and both
+levels' rows of runs/signoff.csv come from their `--record` runs.
+
+| Target | Limit | Channel (r55) | Top (r55) |
+|---|---|---|---|
+| Qualified crossings per slot and channel | at least 137.5 M/s | 137.51 M/s | |
+| Samples to trigger | at most 22 clocks, fixed | 21 clocks | |
+| Setup, derated, slow / typical / fast | met in every mode | +0.145 / +0.622 / +0.895 ns | +0.512 / +2.603 / +3.126 ns |
+| Hold, slow / typical / fast | met in every mode | +0.223 / +0.129 / +0.055 ns | +0.253 / +0.170 / +0.077 ns |
+| Flat timing, Liberty 0.1.4 (kit) | met, both modes | slow setup +0.104 ns, fast hold +0.025 ns | slow setup +0.200 ns, fast hold +0.025 ns |
+| Flat timing, Liberty 0.1.3 (platform) | met, both modes | +0.144 ns, +0.055 ns | +0.366 ns, +0.055 ns |
+| Hold buffers | under 8% of cell area | 3.86% | 4.29% |
+| Static IR drop | 1.0% a level, per rail | 0.105% VDD, 0.126% VSS | 0.175% VDD, 0.168% VSS |
+| Grid current density | LEF DCCURRENTDENSITY | met, Metal1 at 23.3% | met, Metal1 at 41.1% |
+| Maximum transition | 1.0 ns data, 0.5 ns clock | met; data worst 0.573 ns at an SRAM input (its limit 0.595 ns), clock worst 0.230 ns (slow) | met; data worst 0.869 ns, clock worst 0.393 ns (slow) |
+| SRAM clock slew | 0.15 ns | met at every corner | met at every corner |
+| Clock trunks on Metal4/Metal5 at double width | every trunk | **pass**, 0 of 312 | **pass**, 0 of 566 |
+| Scan shift through every chain | exact | | pass on the released netlists: 12,398 / 2,078 / 619 flops |
+| Four-state reset (X check) | no unknown after reset | | pass |
+| Utilization at floorplan | 52% | 51.6% | |
+| Plain channels | under 40 um | 15.0 to 15.4 um | **fails**: the gap under `u_ch3` (113.4 um, west 810.7 um without rows) and the spine's east end (139.86 um, 446.4 um of rows without logic) |
+| DRC, LVS, router antennas | clean | clean | clean |
+| Strict antenna check | ratio 200 | **pass** | **fails**: one gate, three shapes at 220.9 (`partition_out_buffer14301/A`, behind `u_ch0/evt_data[3]`) |
+| Coupling to the other level's wires | 25% noise screen | | **pass**: longest channel wire beside a top wire 2.3 um; no net with 1 fF or more of coupling over the screen; with the coupling, a path's setup moves by 18.7 ps and hold by 4.0 ps at most, and the worst slacks not at all |
+| Cell area, wire length, power | | 365,691 um2, 1,008,030 um, 28.88 mW | 473,118 um2, 2,322,010 um, 163.11 mW |
+| Bench on RTL | all runs pass | 12 of 12 | 12 of 12 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.23% and 98.05%; 29 of 30 and 16 of 20 | 99.48% and 98.37%; 30 of 30 and 20 of 20 |
+
+The flat timing figures are the worst of both modes, slow setup and fast
+hold; the top's include every channel copy. The own checks ran on run
+r55's sign-off outputs and databases, and each check's failing case was
+caught again (`test-layout-checks`, `test-scan-shift`, `test-xcheck`,
+`test-check-func-scan-out`, `test-check-func-scan-in`,
+`test-check-coupling`). The kit's extra DRC decks were not run on release
+1.5 (they took 6,531 s on release 1.4's top). The hand-off of release 1.5
+(`make handoff` at commit afd47bb, whose flow files equal d933a6a's) holds
+22 files; runs/r55_release_1_5.rst records its readings: layout, Liberty,
+flat timing (25 lines the same) and clock insertion pass, with `clk_ro` at
+0.809 to 1.062 ns at the fast corner against its 1.07 ns budget; the port
+margins differ from sign-off's in 44 of 72 port groups (28 agree), since
+the views carry no derate.
 
 ## Floorplan trials after release 1.4
 
@@ -28,9 +96,9 @@ passed the channel check at placement, but its global route ended with 17
 overflows at the gap's mouth, the router took the trunk rule off five clock
 nets, and it was not routed further. Two trials before it turned `u_ch0` by
 180 degrees and did not converge at global route (runs r51 and r52). The
-top's flow files are back to those of release 1.4 (`flow/dwarka_tqa` equals
-commit cd00ce3's), so G3 stays in signoff/pending with the figures of
-release 1.4. runs/r51_trial_turned_partitions.rst to
+top's floorplan and flow settings are back to those of release 1.4
+(commit f61e0b0), and release 1.5 is built on them, so G3 stays in
+signoff/pending with the figures of release 1.5. runs/r51_trial_turned_partitions.rst to
 runs/r53_trial_plain_gap_ring_node.rst record the trials, and
 doc/design_review.rst holds the findings of one reading of each changed
 floorplan (F1 to F4, D1 to D3).
@@ -333,6 +401,60 @@ Known risks of release 1.0:
 * Clock trunks carry short Metal2 and Metal3 runs off the trunk layers.
 * The plain stretches of review finding G3 stand in the floorplan.
 
+## Changes after release 1.4
+
+In the commits of release 1.5:
+
+* Timeout mode: `tqa_timeout` falls due once at least `TIMEOUT` words have
+  passed since its restart, where it compared the count for equality, so a
+  commit that lowers `TIMEOUT` below the words already counted gives its
+  event in the first word under the new setting (commit b48ca61). No other
+  compare of a running count against a setting that a commit can lower was
+  found in the RTL: the holdoff count is loaded when the trigger fires, and
+  the width limits are compared with a finished measurement.
+* The model follows, and the `live` run ends with each channel's timeout
+  restarted at P = 11 and lowered after 800 words to 100, 1, 0 and 400
+  words. The bench checks up to eight live commits a run (one before), each
+  within its own range of triggers and readout words; the other runs'
+  generated files are unchanged. On the earlier RTL the run fails at both
+  levels (`live commit 1 matched none of 155 outcomes: 0 triggers and 0
+  words seen`, and commits 2 to 4 the same).
+* The plan and the interface state twelve behaviours that they had left
+  open, each read against the RTL (commit 2eff423). Where the first wording
+  was not exact, the documents say what the RTL does: `CTRL.busy` after a
+  core reset, the old words that still come out after a core reset, and the
+  snapshot that a commit in flight takes through a ring reset.
+* The channel's hold ECO (`flow/tqa_channel/eco_hold.tcl`) reads the
+  flow's SDC again on the built tree and the extraction, so that the port
+  budgets count from the mean clock arrival as in sign-off. It removes the
+  hold buffer before a sample flop that has under 0.2 ns of setup and over
+  0.1 ns of hold (40 in run r54), and a leftover hold endpoint's delay cell
+  becomes a plain buffer where setup falls under 0.2 ns with it. The new
+  channel's first build (run r54) had missed setup at two sample flops by
+  up to 0.043 ns in sign-off.
+* The channel's ECO reads timing once more on its own global route, after
+  the repairs and before the trunk guides are cut, and there sizes up
+  cells on paths under 0.15 ns of setup (within their footprints, in the
+  functional mode) and repairs hold again, incrementally (commits 3888ed5
+  and d933a6a). In run r54 the ECO's route had taken a 30-stage path to
+  `u_former/wr_data[32]` from +0.079 to -0.061 ns of setup at the kit's
+  slow corner, and the buffers that it puts at SRAM inputs had left
+  `u_ram_hi/B_ADDR[1]` at -0.020 ns of hold at the kit's fast corner; the
+  repairs before the global route saw neither.
+* The channel's route step routes again, as the top's does, the clock
+  trunks that run off Metal4 and Metal5 beyond the trunk report's
+  allowance (`flow/route_post.tcl`, `flow/trunk_reroute.tcl` and
+  `flow/trunk_blocks.py`, moved from `flow/dwarka_tqa`; commit be4223f).
+  Run r54 had left three of the channel's 312 trunks 43.6 to 55.6 um off
+  those layers.
+* The top's flow files are back to release 1.4's (commit f61e0b0), since
+  the floorplan of trial r53 was not routed; only the three trunk files
+  moved.
+
+No ECO script or metal patch of release 1.4 became unused: the new RTL was
+built by the flow from synthesis at both levels, and every ECO step of the
+flow runs on it.
+
 ## Changes after release 1.3
 
 In commit cd00ce3 (release 1.4):
@@ -394,10 +516,11 @@ After release 1.3's build:
 In commit 44a6307 (the top of release 1.2):
 
 * After its antenna rounds, the top's route step finds the trunk nets over
-  the trunk report's allowance (`flow/dwarka_tqa/trunk_blocks.py`, which
-  imports the report's measures), takes their wires and routes them again,
-  for at most two rounds (`flow/dwarka_tqa/trunk_reroute.tcl`, sourced by
-  `flow/dwarka_tqa/route_post.tcl`). Release 1.1's eleven misses came from
+  the trunk report's allowance (`trunk_blocks.py`, which imports the
+  report's measures), takes their wires and routes them again, for at most
+  two rounds (`trunk_reroute.tcl`, sourced by `route_post.tcl`; the three
+  stood in `flow/dwarka_tqa` until release 1.5 moved them to `flow/`).
+  Release 1.1's eleven misses came from
   the first detailed route itself (trial r41, second part), and the rounds
   left six (run r44). The script also makes routing blockages on the free
   Metal2 and Metal3 track stretches round those nets, but the router reads
@@ -498,23 +621,34 @@ Also after commit 42b3750:
 
 ## Open
 
-The one failing own check, plain channels, stands in signoff/pending with
-its figure, cause and attempts; the item after it is a reading of the
-hand-off.
+Two own checks fail on release 1.5: plain channels, which stands in
+signoff/pending with its figure, cause and attempts, and the strict
+antenna check at the top.
 
 * Plain channels (review finding G3): in every release the gap under
   `u_ch3` is 113.4 um wide with no rows in its west 810.7 um, and the
   spine's east end holds rows without logic over 379.7 um in r32, r37,
-  r44, r47 and r50 (598 um in release 1.0). Four floorplans were tried at
+  r44, r47 and r50 and over 446.4 um in r55 (598 um in release 1.0). Four floorplans were tried at
   global route in runs r19, r21 and r28, and two more in runs r51 and r52.
   Another (run r53, above) passed the channel check at placement but
   ended its global route with 17 overflows, most of them where `u_ch2`'s
   214 wires leave the gap (review finding D1), and the router took the
   trunk rule off five clock nets. It was not routed further, and the flow
-  keeps release 1.4's floorplan.
-* Hand-off of release 1.4: the Liberty views' port margins differ from
-  sign-off's in 42 of 72 port groups, since the views carry no derate (as
-  in releases 1.0 to 1.3).
+  keeps the floorplan of releases 1.0 to 1.5.
+* Strict antenna check at the top of release 1.5 (run r55): the input of
+  `partition_out_buffer14301`, behind `u_ch0/evt_data[3]`, reads a
+  cumulative ratio of 220.9 on Metal4 to TopMetal2 in three gate shapes
+  (limit 200); the net has no diode. The top's ECO skips gates within
+  20 um of the channel's pin when it places the partition output diodes,
+  and this buffer stands 25.4 um from the pin in the release. Release 1.4
+  passed this check. Not mended in this release: a diode for this gate
+  needs another ECO and route of the top.
+* Hand-off of release 1.5: the Liberty views' port margins differ from
+  sign-off's in 44 of 72 port groups, since the views carry no derate (42
+  in release 1.4).
+* The top's ECO reads -0.560 ns of setup at `u_ch3/scan_in[0]` (the
+  channel view's scan input) after its repair, where it read -0.073 ns
+  before it; sign-off and flat timing pass. Not traced.
 * The sign-off is not complete until one build gives SIGNOFF PASS at both
   levels and every own check passes.
 
@@ -526,7 +660,10 @@ Weaknesses known from reading the RTL and from the reviews, not yet covered:
   parallel B compares of T6 (4,413 cells of `tqa_earliest` at synthesis).
   The plan's "Size" gives the count by module.
 * Start-time ages beyond 2^24 words (review P5) are not reached by any bench
-  run.
+  run. No bench run sets `TIMEOUT` to 4096 or more, so the saturation of
+  the timeout's value (review P1) is not reached, and no directed case
+  moves the width level by a commit while a start time is held (review
+  P4).
 * Five channel mutants survive the mutant check (17, 92, 99, 102 and 104
   of its draw). No input brings them to the ports in func, and `make
   equiv` proves each equal to the channel there. Mutants 17, 99 and 104
@@ -547,7 +684,8 @@ Weaknesses known from reading the RTL and from the reviews, not yet covered:
   their hold is judged by sign-off's `shift` mode.
 * The channel's hold ECO cuts every lower trunk guide that holds a pin, and
   the top's keeps guides over more than one routing cell whole.
-* The top's worst data slew is 0.893 ns in release 1.4 (limit 1 ns) at
+* The top's worst data slew is 0.869 ns in release 1.5 (limit 1 ns) at
+  `g_deskew[3].u_deskew/place12376/A`; 0.893 ns in release 1.4 at
   `g_evt[1].u_skid/_1092_/B`; 0.936 ns in release 1.3 at
   `antenna_diode_190/A`, on a net that a channel output drives
   (`u_ch1/evt_data[62]`), and 0.922 ns in release 1.2. The ECO cannot size a channel's output cell;
@@ -561,11 +699,12 @@ Weaknesses known from reading the RTL and from the reviews, not yet covered:
   free it goes beside the gate again, so the script can still stop the
   route step. Its walk over a net's wire repeats, in Tcl, the wire-path
   walk that five Python scripts hold (`flow/layer_rc.py`,
-  `flow/dwarka_tqa/trunk_blocks.py`, `scripts/checks/clock_trunks.py`,
+  `flow/trunk_blocks.py`, `scripts/checks/clock_trunks.py`,
   `scripts/checks/coupling.py`, `tests/checks/neighbour_wire.py`), since
   the route step's hooks run in Tcl.
 * `clk_ro`'s latest insertion at the fast corner meets the integration
-  notes' 1.07 ns budget with no margin in release 1.4 (1.070 ns).
+  notes' 1.07 ns budget by 8 ps in release 1.5 (1.062 ns) and with no
+  margin in release 1.4 (1.070 ns).
 
 ## Use
 
