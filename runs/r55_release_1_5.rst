@@ -129,7 +129,7 @@ ns (``u_input/u_gate/u_gate/GATE``) and fast hold +0.025 ns
 the same lines.
 
 The top's and both levels' shared checks, on the release runs' outputs
-(06:00 to 07:18)::
+(06:00 to 07:32)::
 
     clock_trunks dwarka_tqa: PASS, 566 trunks, 0 failing
     channels dwarka_tqa: FAIL
@@ -155,9 +155,7 @@ The top's and both levels' shared checks, on the release runs' outputs
     test-xcheck: the unknown ro_valid was caught
     test-check-func-scan-out: the ungated scan output was caught
     test-check-func-scan-in: the scan enable tied high was caught
-
-``test-check-coupling`` was still running when this record was written;
-its result is not recorded here.
+    test-check-coupling: the top wire beside u_ch0/u_ring/_0463_ was caught
 
 Flat timing of the top, worst of both modes and every channel copy: on the
 kit's Liberty slow setup +0.200 ns (``u_ch0/u_former/wr_data[32]``) and
