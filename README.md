@@ -621,9 +621,9 @@ Also after commit 42b3750:
 
 ## Open
 
-Two own checks fail on release 1.5: plain channels, which stands in
-signoff/pending with its figure, cause and attempts, and the strict
-antenna check at the top.
+Two own checks fail on release 1.5, plain channels and the strict antenna
+check at the top; both stand in signoff/pending with their figures, causes
+and attempts.
 
 * Plain channels (review finding G3): in every release the gap under
   `u_ch3` is 113.4 um wide with no rows in its west 810.7 um, and the
