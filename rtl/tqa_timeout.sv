@@ -102,6 +102,8 @@ module tqa_timeout
   logic                    armed_q;
   logic [TIMEOUT_BITS-1:0] count_q;                // words since the restart
   logic [POS_BITS-1:0]     restart_pos_q;
+  logic [5:0]              restart_mode_q;         // MODE in force at the restart
+  logic [5:0]              mode_now;
   logic [TIMEOUT_BITS-1:0] timeout_words;
   logic                    due;
   logic                    uncut;
@@ -110,8 +112,11 @@ module tqa_timeout
   assign timeout_words = cfg_timeout == '0 ? TIMEOUT_BITS'(1) : cfg_timeout;
   // At least TIMEOUT words since the restart, so a commit that lowers TIMEOUT
   // below the words already counted gives its event in the first word under
-  // the new setting
-  assign due = armed_q & (count_q >= timeout_words);
+  // the new setting. Under another MODE than the one in force at the restart
+  // the timeout is never due: the priming word of the new MODE restarts it,
+  // and a MODE that comes back before any valid word finds it still armed.
+  assign mode_now = {cfg_width_upper, cfg_neg_en, cfg_pos_en, cfg_mode};
+  assign due = armed_q & (mode_now == restart_mode_q) & (count_q >= timeout_words);
 
   // A crossing exactly at the timeout position still lets the timeout fire
   assign uncut = ~c12_priming & (~c12_cut_valid | (c12_cut_pos >= restart_pos_q));
@@ -134,13 +139,15 @@ module tqa_timeout
       armed_q <= 1'b0;
       count_q <= '0;
       restart_pos_q <= '0;
+      restart_mode_q <= '0;
     end else if (c12_restart_valid) begin
       armed_q <= 1'b1;
       count_q <= TIMEOUT_BITS'(1);
       restart_pos_q <= c12_restart_pos;
+      restart_mode_q <= mode_now;
     end else begin
-      // A saturated count no longer knows the restart word, so it disarms too
-      if (due || count_q == '1) begin
+      // A saturated count stays at or above any TIMEOUT, so it stays armed
+      if (due) begin
         armed_q <= 1'b0;
       end
       if (count_q != '1) begin
