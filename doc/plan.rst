@@ -187,8 +187,12 @@ first word under the new setting. It fires once for each restart; the word's
 own crossings then restart it as usual. In timeout mode no
 crossing qualifies, so slot 0 is free. The timeout also fires in an overflow
 word; there every width-level crossing of the word counts at P = 32 i. It
-fires in a word with ``smp_valid`` 0 as well. A timeout due in a priming word
-does not fire, and that word restarts it.
+fires in a word with ``smp_valid`` 0 as well. A timeout fires only under the
+``MODE`` in force at its restart, and under any other ``MODE`` it is not due.
+After a change of ``MODE``, the priming word restarts it. A ``MODE`` that is
+changed and changed back before any valid word brings no priming word, so the
+timeout is still armed and falls due under its own ``MODE`` as before. A
+timeout due in a priming word does not fire, and that word restarts it.
 
 Configuration is captured for each word at C2. The levels, hysteresis, mode and
 limits travel with the word to C13, so a commit never mixes two settings in one

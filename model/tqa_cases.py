@@ -4,7 +4,7 @@ from pathlib import Path
 import tqa_model as m
 from tqa_model import ChannelConfig, TopConfig
 from tqa_plan import (Plan, PlanError, emit, OP_MARK, OP_FIGURE, OP_WAIT_RO_TRANSFER, DOMAIN_CORE, DOMAIN_RO,
-                      DOMAIN_RING, DEADLINE_SLACK)
+                      DOMAIN_RING, DEADLINE_SLACK, GARBAGE)
 
 COMMAND = "python3 model/tqa_cases.py"
 ROOT = Path(__file__).resolve().parent.parent
@@ -1070,8 +1070,8 @@ def replace_top(config, **changes):
 
 # RUN: LIVE
 def live():
-    """Level and limit changes during traffic, a level change that would otherwise fire a false crossing, and
-    timeouts lowered below the words already counted."""
+    """Level and limit changes during traffic, a level change that would otherwise fire a false crossing,
+    timeouts lowered below the words already counted, and timeouts across a change of MODE."""
     plan = Plan("live", seed=21)
     plan.start()
     width = ChannelConfig(mode=m.MODE_WIDTH, pos_en=1, neg_en=1, limit_min=700, limit_max=1200, timeout=1)
@@ -1118,6 +1118,8 @@ def live():
     finish(plan, tail=100)
     lowered_timeouts(plan)
     finish(plan)
+    mode_timeouts(plan)
+    finish(plan)
     plan.watchdog_us = 300
     return plan
 
@@ -1149,6 +1151,56 @@ def lowered_timeouts(plan):
             plan.write(channel + 1, "TIMEOUT", setting)
             plan.commit_live(channel + 1)
     plan.hold(3000, values)
+
+
+def mode_timeouts(plan):
+    """After all three resets, channels 0 and 1 restart their timeouts at P = 18 of one upper-level fall, in
+    timeout and width mode. A commit in an smp_valid 0 gap of each channel then brings timeout mode on the lower
+    level. The old restart must fire neither in the gap nor under the new MODE, since the first valid word
+    primes and restarts the timeout, and the lower level is crossed every two words from then on. Channel 0
+    later stops on a lower-level fall, and two commits in one gap change its MODE and change it back before
+    any valid word, so the timeout stays armed and fires TIMEOUT words after that fall."""
+    plan.reset(DOMAIN_CORE | DOMAIN_RO | DOMAIN_RING, recopy_quiet="hold")
+    low, high, peak = 0x40, 0x80, 0xC0
+    plan.hold(4, [low] * m.CHANNELS)
+    upper_timeout = ChannelConfig(mode=m.MODE_TIMEOUT, pos_en=1, neg_en=1, width_level=1, timeout=2000)
+    upper_width = ChannelConfig(mode=m.MODE_WIDTH, pos_en=1, neg_en=1, width_level=1, timeout=600)
+    lower_timeout = ChannelConfig(mode=m.MODE_TIMEOUT, pos_en=1, neg_en=1, timeout=600)
+    configure(plan, [upper_timeout, upper_width, None, None], TopConfig(armed=1, a_en=0b0011, holdoff=3),
+              quiet="hold")
+    plan.write(2, "MODE", lower_timeout.mode_reg)
+
+    # STIMULUS
+    # Both levels rise in word 10. From word 11 on, two words at 0x80 and two at 0x40 take turns, so the upper
+    # level falls once, in word 11, and the lower level falls and rises every two words, all at P = 18.
+    fall = 11
+    last_fall = fall + 1442
+    second_commit = 200
+    gaps = [[(fall + 1000, fall + 1400), (last_fall + 50, last_fall + 500)], [(fall + 300, fall + 700)], [], []]
+    end = last_fall + 700
+    first = plan.segment.next_n
+
+    def sample(channel, word):
+        if channel > 1 or word < 10 or (channel == 0 and word > last_fall):
+            return low
+        if word == 10:
+            return peak
+        return high if (word - fall) % 4 < 2 else low
+
+    for word in range(end):
+        idle = [any(start <= word < stop for start, stop in gaps[channel]) for channel in range(m.CHANNELS)]
+        plan.put([0 if idle[channel] else 1 for channel in range(m.CHANNELS)],
+                 [list(GARBAGE) if idle[channel] else [sample(channel, word)] * m.SAMPLES
+                  for channel in range(m.CHANNELS)])
+
+    # COMMITS IN THE GAPS
+    plan.commit([2], start=first + gaps[1][0][0])
+    plan.write_channel(0, lower_timeout)
+    plan.commit([1], start=first + gaps[0][0][0])
+    plan.write(1, "MODE", upper_timeout.mode_reg)
+    plan.commit([1], start=first + gaps[0][1][0])
+    plan.write(1, "MODE", lower_timeout.mode_reg)
+    plan.commit([1], start=first + gaps[0][1][0] + second_commit)
 
 
 RUNS = [workload, limits, slope, overflow, sequence, backpressure, ring, resets, reset_config, sweep, live]

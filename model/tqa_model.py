@@ -284,7 +284,7 @@ class Channel:
                 raise ModelError(f"timeout due in priming word {word}")
             self.width_start = None
             self.band_entry = None
-            self.restart, self.armed = (word, 0), True
+            self.restart, self.armed = (word, 0, config.mode_reg), True
             return edges, 0, None
         overflow = int(len(candidates) > SLOTS)
         slots = self.order(candidates[:SLOTS])
@@ -299,7 +299,7 @@ class Channel:
             self.width_start = None
             self.band_entry = None
             if width_crossings:
-                self.restart, self.armed = (word, 32 * width_crossings[-1].sample), True
+                self.restart, self.armed = (word, 32 * width_crossings[-1].sample, config.mode_reg), True
         else:
             first = next((c.pos for c in slots if c.level == config.width_level), None)
             self.check_timeout(word, first, sides_before[config.width_level], config, edges, valid=True, strict=strict)
@@ -328,12 +328,16 @@ class Channel:
         return config.pos_en if crossing.direction == RISE else config.neg_en
 
     def timeout_due(self, word, config):
-        # At least TIMEOUT words, since a commit may lower TIMEOUT below the words already counted
-        return self.restart is not None and self.armed and word - self.restart[0] >= max(config.timeout, 1)
+        # At least TIMEOUT words, since a commit may lower TIMEOUT below the words already counted. Under
+        # another MODE than the restart's the timeout waits, still armed, for that MODE to come back.
+        if self.restart is None or not self.armed:
+            return False
+        restart_word, _, restart_mode = self.restart
+        return config.mode_reg == restart_mode and word - restart_word >= max(config.timeout, 1)
 
     def check_timeout(self, word, first_width_pos, side, config, edges, valid, strict):
         """The timeout fires in the first word at least TIMEOUT words after its restart, under that word's
-        TIMEOUT, unless a width-level crossing of that word comes first."""
+        TIMEOUT and the restart's MODE, unless a width-level crossing of that word comes first."""
         if not self.timeout_due(word, config):
             return
         position = self.restart[1]
@@ -371,7 +375,7 @@ class Channel:
                 if (ends_high or ends_low) and passed:
                     edge = Edge(crossing.pos, kind, width)
             self.width_start = time
-            self.restart, self.armed = (word, crossing.pos), True
+            self.restart, self.armed = (word, crossing.pos, config.mode_reg), True
 
         if in_before and not in_after:
             upward = crossing.level == UPPER and crossing.direction == RISE

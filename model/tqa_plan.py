@@ -203,13 +203,19 @@ class Plan:
         channels = [self.nodes[channel + 1].channel_config() for channel in range(m.CHANNELS)]
         return channels, self.nodes[0].top_config()
 
-    def commit(self, nodes=(0, 1, 2, 3, 4), clear=False, quiet="idle", snapshot=True, during=None):
-        """Commit the nodes while the core is quiet, so that the copy lands between words."""
+    def commit(self, nodes=(0, 1, 2, 3, 4), clear=False, quiet="idle", snapshot=True, during=None, start=None):
+        """Commit the nodes while the core is quiet, so that the copy lands between words.
+
+        With start, the stimulus already holds the committed channels idle from edge start on, while the
+        other channels may go on."""
         nodes = list(nodes)
-        start = max(self.segment.next_n, math.ceil(self.ring_n - PIPE_DRAIN + 8))
-        self.quiet(start - self.segment.next_n, quiet)
         window = PIPE_DRAIN + math.ceil((FRAME_CYCLES * len(nodes) + 8 + COMMIT_RING_CYCLES) * RING_CYCLE)
-        self.quiet(window, quiet)
+        if start is None:
+            start = max(self.segment.next_n, math.ceil(self.ring_n - PIPE_DRAIN + 8))
+            self.quiet(start - self.segment.next_n, quiet)
+            self.quiet(window, quiet)
+        else:
+            self.check_gap(nodes, start, start + window)
         self.wait_core(start + PIPE_DRAIN, slack=DEADLINE_SLACK)
         for node in nodes:
             self.frame(node, 0x00, 1 | (2 if clear else 0), write=True)
@@ -227,6 +233,13 @@ class Plan:
         for node in nodes:
             self.frame(node, 0x00, expect=0)
         return start
+
+    def check_gap(self, nodes, start, end):
+        channels = range(m.CHANNELS) if 0 in nodes else [node - 1 for node in nodes]
+        valid = self.segment.valid
+        if self.segment.next_n < end or any(valid[channel][n] for channel in channels for n in range(start, end)):
+            raise PlanError(f"{self.name}: a commit of nodes {nodes} at edge {start} needs their channels idle "
+                            f"until edge {end}")
 
     def commit_live(self, node, source=None):
         """Commit during traffic: the copy may land in any word of a range, and the bench accepts any of them.
