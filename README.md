@@ -17,6 +17,34 @@ scripts/layout_picture.py from its database; doc/layout_tqa_channel.png is
 the channel of release 1.5, run r55, drawn the same way and equal byte for
 byte to the picture of releases 1.1 to 1.4).
 
+## State of main: timeout mend across a change of MODE (run r56)
+
+Main (commit 427a0c8 and later, documents only) carries a mend that no
+release has: `tqa_timeout` keeps the `MODE` in force at its restart and
+falls due only under that `MODE` (commit 2aba594). Before it, a commit of
+another `MODE` while `smp_valid` was 0 let the old restart fire, in the gap
+or in the first word under the new `MODE`. The priming word of the new
+`MODE` restarts the timeout, and a `MODE` that is changed and changed back
+before any valid word leaves it armed. The model follows, and the `live`
+run holds three new cases, which the earlier RTL fails at both levels. The
+bench, coverage and mutants pass at both levels on main.
+
+Both levels were built again from empty at 2aba594 (run r56,
+runs/r56_timeout_mode.rst). The channel says **SIGNOFF PASS** with the
+release bars (30 checks): setup +0.082 / +0.576 / +0.858 ns and hold
++0.148 / +0.092 / +0.047 ns (slow / typical / fast), and its own layout
+checks that ended pass (clock trunks 0 of 315, flat timing, hold area,
+IR drop, current density, plain channels). The top **fails** sign-off at
+one check: clock slew at the typical corner is 168.82 ps against 150 ps at
+two flops of `g_deskew[0].u_deskew`, on a clock net driven by an
+`sg13g2_buf_16` (signoff/pending, key `clocks`); its other 28 checks of the
+record run pass, with setup +0.647 ns and hold +0.088 ns at the fast
+corner. The top's own checks, the hand-off and the kit's extra DRC decks
+were not run on r56. runs/signoff.csv holds both levels' figures from r56's
+`--record` runs. So r56 is not a release, and the design on main is not
+signed off; release 1.5, below, is the last signed-off layout, and it has
+the timeout fault that 2aba594 mends.
+
 ## Release 1.5
 
 Release 1.5 is commit d933a6a for both levels (run r55_release_1_5). It
@@ -621,9 +649,12 @@ Also after commit 42b3750:
 
 ## Open
 
-Two own checks fail on release 1.5, plain channels and the strict antenna
-check at the top; both stand in signoff/pending with their figures, causes
-and attempts.
+The top of run r56, built from main's RTL, fails sign-off's clock slew
+check at the typical corner (168.82 ps, limit 150 ps, two flops); until a
+top ECO mends it, main's RTL has no signed-off layout. Two own checks fail
+on release 1.5, plain channels and the strict antenna check at the top; all
+three stand in signoff/pending with their figures, causes and attempts.
+The top's own checks were not run on r56.
 
 * Plain channels (review finding G3): in every release the gap under
   `u_ch3` is 113.4 um wide with no rows in its west 810.7 um, and the
@@ -663,7 +694,11 @@ Weaknesses known from reading the RTL and from the reviews, not yet covered:
   run. No bench run sets `TIMEOUT` to 4096 or more, so the saturation of
   the timeout's value (review P1) is not reached, and no directed case
   moves the width level by a commit while a start time is held (review
-  P4).
+  P4). The `live` run's case of a `MODE` changed and changed back fires
+  its timeout after the gap; a timeout that falls due while the other
+  `MODE` stands, and so fires in the word where its own `MODE` returns
+  inside the gap, is not checked, since the model does not decide a
+  timeout due in a word with `smp_valid` 0.
 * Five channel mutants survive the mutant check (17, 92, 99, 102 and 104
   of its draw). No input brings them to the ports in func, and `make
   equiv` proves each equal to the channel there. Mutants 17, 99 and 104
