@@ -118,3 +118,7 @@ proofs, coupling) and their failing cases, the hand-off and its readings,
 and the kit's extra DRC decks were not run on r56. The channel's layout
 strict antenna check had not ended when this record was written, and the
 failing cases of the own checks were not run again.
+
+runs/r56_dwarka_tqa.png is the top of r56, drawn by
+scripts/layout_picture.py from its database; the channel's picture is the
+same byte for byte as doc/layout_tqa_channel.png.
