@@ -48,10 +48,10 @@ release bars::
     SIGNOFF PARTIAL tqa_channel (not signed off): 28 passed; not applicable: frozen, rebuilt, levels, faults, record; not run: drc
     SIGNOFF PASS tqa_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The top, the same record run (the release run's drc had not ended when
-this record was written)::
+The top, the same way::
 
     SIGNOFF FAIL dwarka_tqa (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, faults, record; not run: drc
+    SIGNOFF FAIL dwarka_tqa (not signed off): 30 passed; failed: clocks; not applicable: frozen, rebuilt, faults
     fail slew/func/typ_1p20V_25C: 168.82 ps (at most 150), g_deskew[0].u_deskew/t3_valid_q[3]$_DFF_PN0_/CLK; 2 of 3310 pins over
 
 The failing net is ``clknet_3_7_0_clk_core_spine13327_regs``, an
@@ -105,6 +105,7 @@ On the channel's release outputs, ``make -k layout-checks-tqa_channel``
     ir_drop build/signoff/tqa_channel/ir: PASS
     current_density tqa_channel: PASS
     channels tqa_channel: PASS
+    antenna_strict tqa_channel: PASS, 0 items at 0 gate shapes (31 rules read)
 
 Flat timing on the kit's Liberty: slow setup +0.039 ns
 (``u_input/u_gate/u_gate/GATE``), fast hold +0.023 ns
@@ -115,9 +116,8 @@ Not run
 
 The top's own checks (layout checks, scan shift, X check, scan port
 proofs, coupling) and their failing cases, the hand-off and its readings,
-and the kit's extra DRC decks were not run on r56. The channel's layout
-strict antenna check had not ended when this record was written, and the
-failing cases of the own checks were not run again.
+and the kit's extra DRC decks were not run on r56. The failing
+cases of the own checks were not run again.
 
 runs/r56_dwarka_tqa.png is the top of r56, drawn by
 scripts/layout_picture.py from its database; the channel's picture is the

@@ -582,7 +582,7 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
    * - r56_timeout_mode
      - 2aba594 (clone moved to 427a0c8)
      - both
-     - the timeout mend across a change of MODE, both levels built from empty: channel SIGNOFF PASS with the release bars (30 checks); top SIGNOFF FAIL in its record run, clock slew at the typical corner 168.82 ps (limit 150) at two flops of g_deskew[0].u_deskew; top's own checks not run; not released
+     - the timeout mend across a change of MODE, both levels built from empty: channel SIGNOFF PASS with the release bars (30 checks); top SIGNOFF FAIL with the release bars (30 passed, drc and lvs among them), clock slew at the typical corner 168.82 ps (limit 150) at two flops of g_deskew[0].u_deskew; top's own checks not run; not released
      - +0.082 channel, +0.647 top
      - 0.000
      - +0.047 channel, +0.088 top (fast)

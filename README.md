@@ -33,13 +33,14 @@ Both levels were built again from empty at 2aba594 (run r56,
 runs/r56_timeout_mode.rst). The channel says **SIGNOFF PASS** with the
 release bars (30 checks): setup +0.082 / +0.576 / +0.858 ns and hold
 +0.148 / +0.092 / +0.047 ns (slow / typical / fast), and its own layout
-checks that ended pass (clock trunks 0 of 315, flat timing, hold area,
-IR drop, current density, plain channels). The top **fails** sign-off at
-one check: clock slew at the typical corner is 168.82 ps against 150 ps at
+checks pass (clock trunks 0 of 315, flat timing, hold area, IR drop,
+current density, plain channels, strict antennas). The top **fails**
+sign-off with the release bars at one check (30 passed, DRC and LVS among
+them): clock slew at the typical corner is 168.82 ps against 150 ps at
 two flops of `g_deskew[0].u_deskew`, on a clock net driven by an
-`sg13g2_buf_16` (signoff/pending, key `clocks`); its other 28 checks of the
-record run pass, with setup +0.647 ns and hold +0.088 ns at the fast
-corner. The top's own checks, the hand-off and the kit's extra DRC decks
+`sg13g2_buf_16` (signoff/pending, key `clocks`). Its other checks pass,
+with setup +0.647 ns at the slow corner and hold +0.088 ns at the fast
+one. The top's own checks, the hand-off and the kit's extra DRC decks
 were not run on r56. runs/signoff.csv holds both levels' figures from r56's
 `--record` runs. So r56 is not a release, and the design on main is not
 signed off; release 1.5, below, is the last signed-off layout, and it has
