@@ -655,7 +655,6 @@ check at the typical corner (168.82 ps, limit 150 ps, two flops); until a
 top ECO mends it, main's RTL has no signed-off layout. Two own checks fail
 on release 1.5, plain channels and the strict antenna check at the top; all
 three stand in signoff/pending with their figures, causes and attempts.
-The top's own checks were not run on r56.
 
 * Plain channels (review finding G3): in every release the gap under
   `u_ch3` is 113.4 um wide with no rows in its west 810.7 um, and the
