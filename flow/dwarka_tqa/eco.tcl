@@ -100,9 +100,15 @@ foreach buffer $port_buffers {
 # A region with fewer than eight sinks leaves them on the clock's own net,
 # which can run far: sign-off read 189 ps of typical slew (limit 150 ps) at
 # scan_lockup_2/GATE_N, 1.4 mm from its driver (run r16). Each clock net's
-# sinks over 0.2 ns of slow slew get a buffer of their own beside them. The
-# inputs of tree buffers and clock gates are left alone, since a buffer there
-# would delay a whole subtree.
+# sinks over 0.15 ns of slow slew get a buffer of their own beside them. Up
+# to run r56 the bar was 0.2 ns: there two flops of g_deskew[0].u_deskew,
+# 730 um from the sg13g2_buf_16 of clknet_3_7_0_clk_core_spine13327_regs,
+# read 0.171 ns on the base's extraction, kept no buffer, and after this
+# stage's routing read 0.213 ns slow and 168.8 ps typical at sign-off (limit
+# 150 ps). The inputs of tree buffers and clock gates are left alone, since
+# a buffer there would delay a whole subtree, and so are the channels' clock
+# pins, whose latency the channels' views give and the top's tree balances
+# (0.178 to 0.187 ns slow on r56's base, 0.14 ns or less typical at sign-off).
 set clock_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
@@ -110,10 +116,10 @@ foreach net [$block getNets] {
   set x 0
   set y 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
     if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)} [[[$iterm getInst] getMaster] getName]]} continue
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {[get_property $pin slew_max] <= 0.2} continue
+    if {[get_property $pin slew_max] <= 0.15} continue
     lappend far $pin
     lassign [$iterm getAvgXY] found pin_x pin_y
     incr x $pin_x
@@ -554,16 +560,25 @@ lappend port_buffers {*}$partition_buffers
 # gates of r17's top, the deskew and skid inputs behind qual_kind,
 # qual_valid and evt_data, which the router's model passes because it
 # counts the driver. Each top gate on a channel output net that lies over
-# 20 um from the channel's pin gets an sg13g2_antennanp beside it.
+# 20 um from the channel's pin gets an sg13g2_antennanp beside it, and so
+# does each partition output buffer above, wherever it stands: it is placed
+# on the pin here and finds its site only in the legaliser, which in release
+# 1.5 (run r55) put partition_out_buffer14301 25.4 um from its pin, with no
+# diode, and the strict deck read 220.9 at its input.
 set reach [expr {20 * [$block getDbUnitsPerMicron]}]
 set first_diode $::antenna_diodes
+set pin_buffers {}
+foreach buffer $partition_buffers {
+  dict set pin_buffers [get_full_name $buffer] 1
+}
 foreach {iterm net} [partition_pins $block OUTPUT] {
   lassign [$iterm getAvgXY] found pin_x pin_y
   foreach load [$net getITerms] {
     set master [[$load getInst] getMaster]
     if {![$load isInputSignal] || [$master isBlock] || [$master getName] eq "sg13g2_antennanp"} continue
     lassign [$load getAvgXY] found x y
-    if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} continue
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach && \
+        ![dict exists $pin_buffers [[$load getInst] getName]]} continue
     antenna_diode $block $net $x $y
   }
 }
