@@ -191,7 +191,8 @@ eco_corners = CORNERS="slow fast slow_platform fast_platform" \
 
 $(eval $(call eco_rules,tqa_channel,flow/tqa_channel/eco_hold.tcl,FINAL,$(call eco_corners,),))
 $(eval $(call eco_rules,dwarka_tqa,flow/dwarka_tqa/eco.tcl,FINAL,$(call eco_corners,top),$(CHANNEL_GDS),\
-	TRUNK_GUIDES_KEEP_RUNS=1 TRUNK_GUIDES_PIN_ENDS=1,flow/layer_rc.py))
+	TRUNK_GUIDES_KEEP_RUNS=1 TRUNK_GUIDES_PIN_ENDS=1 ECO_CHANNEL_ODB=$(tqa_channel_FINAL)/6_final.odb,\
+	flow/layer_rc.py flow/dwarka_tqa/edge_blocks.py $(tqa_channel_FINAL)/6_final.odb))
 
 # VIEWS OF A LEVEL
 # flow/abstract.tcl writes a level's LEF and its Liberty view for one corner

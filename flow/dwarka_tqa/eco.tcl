@@ -656,6 +656,17 @@ if {[llength $tree_held] == 0} {
   error "eco.tcl: no cell on a clock trunk"
 }
 
+# EDGE BLOCKAGES OVER THE CHANNELS
+# The top's Metal2 and Metal3 stay off the track beside a channel wire at
+# the edge of the channel's obstructions (flow/dwarka_tqa/edge_blocks.py,
+# which reads the channel's routed database).
+set edge_blocks $::env(RESULTS_DIR)/edge_blocks.tcl
+exec $::env(OPENROAD_EXE) -python -no_splash -exit $::env(TQA_ROOT)/flow/dwarka_tqa/edge_blocks.py \
+  $::env(RESULTS_DIR)/../base/6_final.odb [file join $::env(TQA_ROOT) $::env(ECO_CHANNEL_ODB)] \
+  $edge_blocks >@ stdout 2>@ stdout
+set tech [ord::get_db_tech]
+source $edge_blocks
+
 # GLOBAL ROUTE AGAIN
 # As in the channel's ECO, every signal wire goes and the top is routed again
 # from global route with the flow's settings, so that no trunk loses its rule
