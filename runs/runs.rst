@@ -589,3 +589,13 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      - 0 (global)
      - 0 (drc passed, channel)
      - 364,872 channel, 476,190 top
+   * - r57_top_clock_slew
+     - 9d88d60
+     - dwarka_tqa
+     - r56's top ECO redone with a buffer for clock sinks over 0.15 ns of slow slew and a diode at every partition output buffer: SIGNOFF PASS with the release bars (31 checks), clock slew at typical 88.2 ps; strict antennas pass; own checks fail at plain channels (G3) and coupling (u_ch1/smp_data[12] 25.3% beside a top Metal2 wire in the channel's edge band); not released
+     - +0.449 top
+     - 0.000
+     - +0.094 top (fast)
+     - 0 (global)
+     - 0 (drc passed)
+     - 476,995 top
