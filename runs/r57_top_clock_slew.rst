@@ -79,4 +79,7 @@ Metal1 to Metal3. Every failing case of the own checks was caught
 ``test-check-func-scan-in``, ``test-scan-shift``, ``test-check-coupling``).
 
 r57 is not a release: its coupling miss led to run r58. The hand-off and
-the kit's extra DRC decks were not run on it.
+the kit's extra DRC decks were not run on it. Its databases in its clone
+were overwritten after these readings, when a ``make integration-tables``
+there started the next ECO (stopped); run r58 began from a copy of its
+build made before that, and its sign-off outputs are the ones read above.

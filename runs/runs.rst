@@ -599,3 +599,13 @@ clocks and is not a sign-off figure. Each run has a record of the same name.
      - 0 (global)
      - 0 (drc passed)
      - 476,995 top
+   * - r58_release_1_6
+     - ab0376e
+     - both
+     - release 1.6: the top's ECO also keeps its Metal2 and Metal3 off the track beside a channel wire at the edge of the channel's lower-layer obstruction (12 blockages); SIGNOFF PASS with the release bars at both levels (channel 30, top 31 checks); every own check passes but plain channels at the top (G3), coupling among them (longest run 11.4 um, 16.7% at most); the channel is r56's build
+     - +0.082 channel, +0.449 top
+     - 0.000
+     - +0.047 channel, +0.094 top (fast)
+     - 0 (global)
+     - 0 (drc passed)
+     - 364,872 channel, 476,995 top
