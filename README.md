@@ -10,41 +10,78 @@ drives the trigger and serves one readout port for all five logs. The channel
 partition `tqa_channel` is hardened once and placed four times in the top
 `dwarka_tqa`. The flow is OpenROAD-flow-scripts with the project's own hooks.
 
-![Release 1.5 of the top: the L outline with the empty notch at the top left, four channel partitions (green), the top core's trigger log SRAMs (blue), the top's filled rows (grey) and the TopMetal2 straps](doc/layout_dwarka_tqa.png)
+![Release 1.6 of the top: the L outline with the empty notch at the top left, four channel partitions (green), the top core's trigger log SRAMs (blue), the top's filled rows (grey) and the TopMetal2 straps](doc/layout_dwarka_tqa.png)
 
-The picture is the top of release 1.5 (run r55_release_1_5, drawn by
+The picture is the top of release 1.6 (run r58_release_1_6, drawn by
 scripts/layout_picture.py from its database; doc/layout_tqa_channel.png is
-the channel of release 1.5, run r55, drawn the same way and equal byte for
-byte to the picture of releases 1.1 to 1.4).
+the channel of release 1.6, run r56, drawn the same way and equal byte for
+byte to the picture of releases 1.1 to 1.5).
 
-## State of main: timeout mend across a change of MODE (run r56)
+## Release 1.6
 
-Main (commit 427a0c8 and later, documents only) carries a mend that no
-release has: `tqa_timeout` keeps the `MODE` in force at its restart and
-falls due only under that `MODE` (commit 2aba594). Before it, a commit of
-another `MODE` while `smp_valid` was 0 let the old restart fire, in the gap
-or in the first word under the new `MODE`. The priming word of the new
-`MODE` restarts the timeout, and a `MODE` that is changed and changed back
-before any valid word leaves it armed. The model follows, and the `live`
-run holds three new cases, which the earlier RTL fails at both levels. The
-bench, coverage and mutants pass at both levels on main.
+Release 1.6 is commit ab0376e for both levels (runs r56 to r58). It
+carries the timeout mend across a change of `MODE` (`tqa_timeout` falls due
+only under the `MODE` in force at its restart; commit 2aba594), and two
+changes of the top's ECO: a buffer for clock sinks over 0.15 ns of slow
+slew and a diode at every partition output buffer (commit 9d88d60), and
+blockages that keep the top's Metal2 and Metal3 off the track beside a
+channel wire at the edge of the channel's lower-layer obstruction (commit
+ab0376e). Below, "Changes after release 1.5" gives the detail. The channel
+is run r56's build from empty at 2aba594, whose channel files equal
+ab0376e's. The top is r56's base variant with its ECO, route and views
+redone at ab0376e (run r58, runs/r58_release_1_6.rst). Both levels say
+**SIGNOFF PASS** with the release bars (`signoff run --release` at
+ab0376e): 30 checks passed at the channel and 31 at the top, DRC, LVS and
+record among them, with the die_area goals. The design is **not signed off
+as a whole**: the own plain-channel check fails at the top, as in every
+release (review finding G3, in signoff/pending), and the hand-off's clock
+insertion reading misses its budget by 1 ps (below). Every other own check
+passes at both levels: the strict antenna check passes at the top again,
+and the coupling check passes at the top after run r57 had failed it. The
+figures below come from runs r56 (channel) and r58 (top). Both levels'
+rows of runs/signoff.csv come from their `--record` runs: the channel's
+from r56 and the top's from r58.
 
-Both levels were built again from empty at 2aba594 (run r56,
-runs/r56_timeout_mode.rst). The channel says **SIGNOFF PASS** with the
-release bars (30 checks): setup +0.082 / +0.576 / +0.858 ns and hold
-+0.148 / +0.092 / +0.047 ns (slow / typical / fast), and its own layout
-checks pass (clock trunks 0 of 315, flat timing, hold area, IR drop,
-current density, plain channels, strict antennas). The top **fails**
-sign-off with the release bars at one check (30 passed, DRC and LVS among
-them): clock slew at the typical corner is 168.82 ps against 150 ps at
-two flops of `g_deskew[0].u_deskew`, on a clock net driven by an
-`sg13g2_buf_16` (signoff/pending, key `clocks`). Its other checks pass,
-with setup +0.647 ns at the slow corner and hold +0.088 ns at the fast
-one. The top's own checks, the hand-off and the kit's extra DRC decks
-were not run on r56. runs/signoff.csv holds both levels' figures from r56's
-`--record` runs. So r56 is not a release, and the design on main is not
-signed off; release 1.5, below, is the last signed-off layout, and it has
-the timeout fault that 2aba594 mends.
+| Target | Limit | Channel (r56) | Top (r58) |
+|---|---|---|---|
+| Qualified crossings per slot and channel | at least 137.5 M/s | 137.51 M/s | |
+| Samples to trigger | at most 22 clocks, fixed | 21 clocks | |
+| Setup, derated, slow / typical / fast | met in every mode | +0.082 / +0.576 / +0.858 ns | +0.449 / +2.507 / +2.944 ns |
+| Hold, slow / typical / fast | met in every mode | +0.148 / +0.092 / +0.047 ns | +0.319 / +0.182 / +0.094 ns |
+| Flat timing, Liberty 0.1.4 (kit) | met, both modes | slow setup +0.039 ns, fast hold +0.023 ns | slow setup +0.294 ns, fast hold +0.020 ns |
+| Flat timing, Liberty 0.1.3 (platform) | met, both modes | +0.082 ns, +0.047 ns | +0.449 ns, +0.044 ns |
+| Hold buffers | under 8% of cell area | 3.70% | 4.83% |
+| Static IR drop | 1.0% a level, per rail | 0.124% VDD, 0.108% VSS | 0.197% VDD, 0.161% VSS |
+| Grid current density | LEF DCCURRENTDENSITY | met | met, Metal1 at 33.2% |
+| Clock slew at the typical corner (sign-off) | 150 ps | met | 88.2 ps (r56: 168.82 ps) |
+| Clock slew, slow (own check) | 0.5 ns; SRAM clock pins 0.15 ns | met | met, worst 0.389 ns |
+| Clock trunks on Metal4/Metal5 at double width | every trunk | **pass**, 0 of 315 | **pass**, 0 of 576 |
+| Scan shift through every chain | exact | | pass on the released netlists |
+| Four-state reset (X check) | no unknown after reset | | pass |
+| Plain channels | under 40 um | pass | **fails**: the gap under `u_ch3` (113.4 um, west 810.7 um without rows) and the spine's east end (139.86 um, 497.3 um of rows without logic) |
+| DRC, LVS, router antennas | clean | clean | clean |
+| Strict antenna check | ratio 200 | **pass**, 0 items | **pass**, 0 items |
+| Coupling to the other level's wires | 25% noise screen | | **pass**: longest channel wire beside a top wire 11.4 um (`u_ch1/smp_data[3]`), largest added fraction 16.7%; with the coupling, a path's setup moves by 16.7 ps and hold by 2.0 ps at most, and the worst slacks not at all (r57: **failed**, 25.3% at `u_ch1/smp_data[12]`) |
+| Cell area, wire length, power | | 364,872 um2, 968,133 um, 29.04 mW | 476,995 um2, 2,342,863 um, 164.30 mW |
+| Bench on RTL | all runs pass | 12 of 12 | 12 of 12 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.24% and 98.05%; 29 of 30 and 16 of 20 | 99.48% and 98.37%; 30 of 30 and 20 of 20 |
+
+The flat timing figures are the worst of both modes, slow setup and fast
+hold; the top's include every channel copy. The own checks of both levels
+ran on the release's databases and on the sign-off outputs of the release
+runs at ab0376e, and each check's failing case was caught again
+(`test-layout-checks`, `test-scan-shift`, `test-xcheck`,
+`test-check-func-scan-out`, `test-check-func-scan-in`,
+`test-check-coupling`). The hand-off of release 1.6 (`make handoff` at
+commit 0e3a049, whose flow files equal ab0376e's) holds 22 files, and
+both sign-off reports in it name their inputs unchanged. Its readings
+(`make -k handoff-readings`): layout, Liberty and flat timing (25 lines
+the same as the release's) pass. The port margins differ from sign-off's
+in 43 of 72 port groups (29 agree), since the views carry no derate. The
+clock insertion reading **fails** at the fast corner: `clk_ro` reads 0.835
+to 1.071 ns against the integration notes' 1.07 ns budget. Each reading
+failed once on its bad input (`make -k test-handoff`). The kit's extra DRC
+decks were not run on release 1.6.
 
 ## Release 1.5
 
@@ -430,6 +467,44 @@ Known risks of release 1.0:
 * Clock trunks carry short Metal2 and Metal3 runs off the trunk layers.
 * The plain stretches of review finding G3 stand in the floorplan.
 
+## Changes after release 1.5
+
+In the commits of release 1.6:
+
+* Timeout mode across a change of `MODE`: `tqa_timeout` stores the 6-bit
+  `MODE` in force at each restart, and the timeout falls due only while
+  that `MODE` stands (commit 2aba594). Before it, a commit of another
+  `MODE` while `smp_valid` was 0 let the old restart fire, in the gap or in
+  the first word under the new `MODE`, measured from the old width level.
+  The priming word of the new `MODE` restarts the timeout, and a `MODE`
+  that is changed and changed back before any valid word leaves it armed,
+  since a saturated count no longer disarms. The plan's timeout paragraph
+  states the rule.
+* The model keeps the `MODE` at each restart, and the `live` run gains a
+  segment after all three resets with three cases: a commit of another
+  `MODE` in an `smp_valid` 0 gap of channels 1 and 0, where no event may
+  follow, and two commits in one gap of channel 0 that change its `MODE`
+  and change it back, where its timeout must still fire `TIMEOUT` words
+  after the restart (commit 427a0c8). The earlier RTL fails the run at
+  both levels; a variant that disarms on any change of `MODE` fails the
+  third case. The other ten runs' generated files are unchanged.
+* The top's ECO gives a clock sink over 0.15 ns of slow slew on the base's
+  extraction a buffer of its own (0.2 ns before), the channels' clock pins
+  excepted, and a diode to every partition output buffer, wherever the
+  legaliser puts it (commit 9d88d60). Run r56's top failed sign-off's
+  typical clock slew at two far flops of `g_deskew[0].u_deskew` (168.82
+  ps, limit 150), which read 0.171 ns slow on the base; release 1.5's top
+  failed the strict antenna check at a partition output buffer without a
+  diode.
+* The top's ECO keeps its Metal2 and Metal3 off the track beside a channel
+  wire at the edge of the channel's lower-layer obstruction, which leaves a
+  band of 4.655 um along the channel's west and east edges and 3.56 um
+  along its south edge (`flow/dwarka_tqa/edge_blocks.py`, commit ab0376e).
+  In run r57 a top wire ran 61.3 um on Metal2 beside `u_ch1/smp_data[12]`
+  there, and the coupling check read 25.3% of the net's capacitance (limit
+  25%). The script finds the three shapes of that net and writes twelve
+  blockages, three in each copy.
+
 ## Changes after release 1.4
 
 In the commits of release 1.5:
@@ -650,36 +725,33 @@ Also after commit 42b3750:
 
 ## Open
 
-The top of run r56, built from main's RTL, fails sign-off's clock slew
-check at the typical corner (168.82 ps, limit 150 ps, two flops); until a
-top ECO mends it, main's RTL has no signed-off layout. Two own checks fail
-on release 1.5, plain channels and the strict antenna check at the top; all
-three stand in signoff/pending with their figures, causes and attempts.
+Release 1.6 says SIGNOFF PASS at both levels, and one own check fails at
+its top: plain channels, which stands in signoff/pending with its figures,
+causes and attempts.
 
 * Plain channels (review finding G3): in every release the gap under
   `u_ch3` is 113.4 um wide with no rows in its west 810.7 um, and the
   spine's east end holds rows without logic over 379.7 um in r32, r37,
-  r44, r47 and r50 and over 446.4 um in r55 (598 um in release 1.0). Four floorplans were tried at
+  r44, r47 and r50, over 446.4 um in r55 and over 497.3 um in r58 (598 um
+  in release 1.0). Four floorplans were tried at
   global route in runs r19, r21 and r28, and two more in runs r51 and r52.
   Another (run r53, above) passed the channel check at placement but
   ended its global route with 17 overflows, most of them where `u_ch2`'s
   214 wires leave the gap (review finding D1), and the router took the
   trunk rule off five clock nets. It was not routed further, and the flow
-  keeps the floorplan of releases 1.0 to 1.5.
-* Strict antenna check at the top of release 1.5 (run r55): the input of
-  `partition_out_buffer14301`, behind `u_ch0/evt_data[3]`, reads a
-  cumulative ratio of 220.9 on Metal4 to TopMetal2 in three gate shapes
-  (limit 200); the net has no diode. The top's ECO skips gates within
-  20 um of the channel's pin when it places the partition output diodes,
-  and this buffer stands 25.4 um from the pin in the release. Release 1.4
-  passed this check. Not mended in this release: a diode for this gate
-  needs another ECO and route of the top.
-* Hand-off of release 1.5: the Liberty views' port margins differ from
-  sign-off's in 44 of 72 port groups, since the views carry no derate (42
-  in release 1.4).
-* The top's ECO reads -0.560 ns of setup at `u_ch3/scan_in[0]` (the
-  channel view's scan input) after its repair, where it read -0.073 ns
-  before it; sign-off and flat timing pass. Not traced.
+  keeps the floorplan of releases 1.0 to 1.6.
+* Hand-off of release 1.6: the Liberty views' port margins differ from
+  sign-off's in 43 of 72 port groups, since the views carry no derate (44
+  in release 1.5, 42 in release 1.4).
+* Hand-off of release 1.6: `clk_ro`'s insertion at the fast corner reads
+  0.835 to 1.071 ns, 1 ps over the integration notes' 1.07 ns budget, so
+  the clock insertion reading fails (release 1.5: 1.062 ns, release 1.4:
+  1.070 ns). Neither the top's tree nor the budget was changed; the notes
+  say that a chip taking release 1.6 must allow 1.071 ns.
+* The top's ECO of run r58 reads -0.107 ns of setup at `u_ch3/scan_in[0]`
+  (the channel view's scan input) after its repair at global route (-0.005
+  ns in r56, -0.560 ns in release 1.5); sign-off (+0.449 ns at the slow
+  corner) and flat timing pass. Not traced.
 * The sign-off is not complete until one build gives SIGNOFF PASS at both
   levels and every own check passes.
 
@@ -736,10 +808,13 @@ Weaknesses known from reading the RTL and from the reviews, not yet covered:
   walk that five Python scripts hold (`flow/layer_rc.py`,
   `flow/trunk_blocks.py`, `scripts/checks/clock_trunks.py`,
   `scripts/checks/coupling.py`, `tests/checks/neighbour_wire.py`), since
-  the route step's hooks run in Tcl.
-* `clk_ro`'s latest insertion at the fast corner meets the integration
-  notes' 1.07 ns budget by 8 ps in release 1.5 (1.062 ns) and with no
-  margin in release 1.4 (1.070 ns).
+  the route step's hooks run in Tcl. `flow/dwarka_tqa/edge_blocks.py`
+  holds a sixth copy of that walk in Python.
+* The top's edge blockages (`flow/dwarka_tqa/edge_blocks.py`) cover only
+  channel wires within 1 um of the channel's Metal1 to Metal3 obstruction;
+  the band of 4.655 um (west and east) and 3.56 um (south) that the
+  channel's LEF leaves open stays a routing resource for the top, and the
+  coupling check is what finds a long run there.
 
 ## Use
 
