@@ -725,9 +725,10 @@ Also after commit 42b3750:
 
 ## Open
 
-Release 1.6 says SIGNOFF PASS at both levels, and one own check fails at
-its top: plain channels, which stands in signoff/pending with its figures,
-causes and attempts.
+Release 1.6 says SIGNOFF PASS at both levels. One own check fails at its
+top, plain channels, and two readings of its hand-off fail, clock
+insertion and port margins; all three stand in signoff/pending with their
+figures, causes and attempts.
 
 * Plain channels (review finding G3): in every release the gap under
   `u_ch3` is 113.4 um wide with no rows in its west 810.7 um, and the
