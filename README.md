@@ -811,6 +811,14 @@ Weaknesses known from reading the RTL and from the reviews, not yet covered:
   `scripts/checks/coupling.py`, `tests/checks/neighbour_wire.py`), since
   the route step's hooks run in Tcl. `flow/dwarka_tqa/edge_blocks.py`
   holds a sixth copy of that walk in Python.
+* The top ECO's inputs (Makefile) count the channel's routed database in
+  the same content stamp as the ECO's scripts. A make that parses before
+  that database exists prints a `cat` error and stamps the scripts alone;
+  if the same make then builds the channel and the top's ECO, the next
+  make finds the stamp changed and runs the top's ECO again once. A stamp
+  of its own for the database, as the channel's LEF has, would avoid it.
+  It was not changed after release 1.6, since the change itself would make
+  the release build's ECO stale.
 * The top's edge blockages (`flow/dwarka_tqa/edge_blocks.py`) cover only
   channel wires within 1 um of the channel's Metal1 to Metal3 obstruction;
   the band of 4.655 um (west and east) and 3.56 um (south) that the
